@@ -110,9 +110,10 @@ therefore of the *open* frame (open when the word begins), of the *new* frame
 (started in the word and open at its end), or of neither.
 
 With frames of 64 bytes or more a word holds at most one terminate and one
-start, in that order. Runts can put more in one word. They are decoded and
-counted but never offered, checked or changed, so the CRC engine serves only
-the frame open at the start and the frame open at the end of a word.
+start, in that order. Runts can put more in one word. A runt that closes in
+the word where it starts is decoded and counted but never offered, checked or
+changed, so the CRC engine serves only the frame open at the start and the
+frame open at the end of a word.
 
 Idle blocks move down the pipeline as a flag, and S8 rebuilds them. The data
 registers of such a lane are not clocked.
