@@ -80,10 +80,11 @@ leaves two stages for timing repair.
        cut lanes, offer of a new frame to the slots and the change plan of the
        word
    * - S2
-     - CRC term of each lane and of the two cut lanes
+     - CRC term of each lane and of the two cut lanes, first lane-shift step of
+       the cut terms
    * - S3
-     - word terms of the open and the new frame, prefix terms of the cuts, lane
-       shift of the cut terms
+     - word terms of the open and the new frame, prefix terms of the cuts, last
+       two lane-shift steps of the cut terms
    * - S4
      - CRC state register (the loop), closing state and the two cut states
    * - S5
@@ -145,9 +146,9 @@ needs no correction.
 
 A truncation at N keeps bytes 0 to N-1. Let p (0 to 63) be the word position
 of byte N-1 and c = p / 8 its lane. S1 passes lane c with the bytes after p
-cleared as a cut lane. S2 reduces it with ``A_7`` and S3 shifts it to lane c
-with three conditional steps of 8, 16 and 32 bytes, which gives its term
-``E_cut``. For the open frame the cut state is
+cleared as a cut lane. S2 reduces it with ``A_7`` and takes a conditional
+step of 8 bytes, and S3 takes the steps of 16 and 32 bytes, which shifts it to
+lane c and gives its term ``E_cut``. For the open frame the cut state is
 ``M^64 * crc ^ E_cut ^ XOR(E_b, b < c)``, and for the new frame it is
 ``K[s] ^ E_cut ^ XOR(E_b, s < b < c)``. A truncation at 0 is a cut in the start
 word at p = 8s+7, whose lane is empty. The cut state is the truncated frame's
