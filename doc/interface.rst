@@ -11,7 +11,7 @@ Ports of fei_top
 ----------------
 
 Every data port is synchronous to ``core_clk`` and every ring port to
-``ring_clk``. ``RULES`` is 4 and ``SCAN_CHAINS`` (chains per tile) is 24. The
+``ring_clk``. ``RULES`` is 2 and ``SCAN_CHAINS`` (chains per tile) is 24. The
 top has ``TOP_SCAN_CHAINS`` = 8 chains of its own.
 
 .. list-table::

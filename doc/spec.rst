@@ -35,8 +35,12 @@ Levels
      - 10,000 of its own
      - M1 to M7
 
-``RULES`` is 4, within the accepted range of 2 to 8. It moves the tile's size
-most and does not change its throughput.
+``RULES`` is 2, within the accepted range of 2 to 8, and does not change the
+tile's throughput. It was set after the first synthesis, which gave 71,379
+cells at 4 rules and 65,408 at 2, so 2 brings the tile nearest its planned
+28,000 cells. The data path, not the rule count, sets the tile's size: the ten
+CRC lane reductions, the correction pipelines and the per-byte change planning
+and merge of 528-bit words take over 50,000 cells.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -226,7 +230,7 @@ decremented, and takes the one whose hop is 0.
 
 Worst-case fetch latency is 8 hops west, up to 8 x ``RULES`` cycles in the
 arbiter, two cycles in the memory and the head, and 8 hops east, or 51 cycles
-at ``RULES`` = 4. The interface promises 60.
+at ``RULES`` = 4, and 35 at 2. The interface promises 60.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ import bisect
 import sys
 from collections import deque, namedtuple
 
-RULES = 4
+RULES = 2
 LATENCY = 10
 LOOKAHEAD_CYCLES = 5
 GAP_CYCLES = 5
@@ -30,9 +30,16 @@ ACTION_BAD_CODE = 2
 ACTION_CUT_GOOD = 3
 ACTION_CUT_BAD = 4
 
-COUNTER_ADDRESSES = (0x40, 0x42, 0x43, 0x44, 0x45, 0x46, 0x47, 0x48, 0x49, 0x4A, 0x4B)
-COUNTER_NAMES = ("frames", "fcs_err", "block_err", "runt", "gap", "underrun", "skipped",
-                 "inj0", "inj1", "inj2", "inj3")
+COUNTER_ADDRESSES = (0x40, 0x42, 0x43, 0x44, 0x45, 0x46, 0x47) + tuple(
+    0x48 + rule for rule in range(RULES))
+COUNTER_NAMES = ("frames", "fcs_err", "block_err", "runt", "gap", "underrun", "skipped") + tuple(
+    "inj%d" % rule for rule in range(RULES))
+
+# counter lines of a case file, whatever RULES is; unmapped addresses read 0
+FILE_COUNTER_ADDRESSES = (0x40,) + tuple(range(0x42, 0x4C))
+FILE_COUNTER_NAMES = tuple(
+    COUNTER_NAMES[COUNTER_ADDRESSES.index(address)] if address in COUNTER_ADDRESSES
+    else "0x%04x" % address for address in FILE_COUNTER_ADDRESSES)
 
 # Fetches take no time here, so an active slot always holds both entries and
 # never underruns. A list with no usable entry would skip forever, so a slot
@@ -389,9 +396,8 @@ class Tile:
             raise ValueError("unknown cfg target 0x%02x" % target)
 
     def counters(self):
-        widths = dict.fromkeys(COUNTER_NAMES, 32)
-        widths["frames"] = 48
-        return [self.counts[name] & ((1 << widths[name]) - 1) for name in COUNTER_NAMES]
+        """Counter values in the order of FILE_COUNTER_ADDRESSES."""
+        return [self.counts.get(name, 0) for name in FILE_COUNTER_NAMES]
 
     def _count(self, name, amount=1):
         width = 48 if name == "frames" else 32
@@ -759,10 +765,11 @@ def _check(directory, names):
                 break
         for name_index, (got, want) in enumerate(zip(counters, expected_counters)):
             if got != want:
-                problems.append("%s %d, expected %d" % (COUNTER_NAMES[name_index], got, want))
+                problems.append("%s %d, expected %d" % (FILE_COUNTER_NAMES[name_index], got,
+                                                         want))
         if len(counters) != len(expected_counters):
             problems.append("counter file has %d lines" % len(expected_counters))
-        print("%-14s %s" % (name, "; ".join(problems) if problems else "ok"))
+        print("%-17s %s" % (name, "; ".join(problems) if problems else "ok"))
         failures += bool(problems)
     print("%d passed, %d failed" % (len(names) - failures, failures))
     return failures

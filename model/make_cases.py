@@ -173,6 +173,7 @@ class Stream:
         index = self.offers
         line = len(self.lines)
         for slot, rule, offset in handle.select:
+            assert slot < model.RULES and rule < model.RULES
             entries = self.entries.setdefault(slot, [])
             if entries and self._continues(entries[-1], rule, offset):
                 entries[-1]["repeat"] += 1
@@ -201,12 +202,17 @@ class Case:
         self.rules = {}
         self.lists = {}
         self.list_regs = {}
+        self.writes = []
         self.sched_en = True
 
     def rule(self, number, action, code=0, mask=0, armed=True):
         self.rules[number] = (int(armed) | action << 1 | code << 8, mask)
 
+    def write(self, address, data):
+        self.writes.append((TILE, address, data))
+
     def slot(self, number, start, entries, length=0, at=None):
+        assert number < model.RULES
         self.lists[number] = (start if at is None else at, entries)
         self.list_regs[number] = start | length << 8
 
@@ -228,6 +234,7 @@ class Case:
             config, mask = self.rules[number]
             writes.append((TILE, 0x11 + 2 * number, mask))
             writes.append((TILE, 0x10 + 2 * number, config))
+        writes += self.writes
         writes.append((TILE, 0x0000, 0x3 if self.sched_en else 0x1))
         return [target << 56 | address << 32 | data for target, address, data in writes]
 
@@ -271,7 +278,7 @@ def finish(case):
     tile, words, counters = model.run_case(cfg, stream.lines, settle=SETTLE)
     assert not tile.unwritten_fetches, "%s: fetch of unwritten entries %s" % (
         case.name, tile.unwritten_fetches)
-    assert counters[model.COUNTER_NAMES.index("underrun")] == 0
+    assert counters[model.FILE_COUNTER_NAMES.index("underrun")] == 0
     assert len(words) == sum(1 for line in stream.lines if line & VALID)
     assert len(stream.lines) <= MAX_CYCLES, "%s: too long" % case.name
     check_schedule(case, tile)
@@ -288,9 +295,9 @@ def finish(case):
         path = pathlib.Path(str(base) + suffix)
         path.write_text(text)
         size += len(text)
-    named = dict(zip(model.COUNTER_NAMES, counters))
+    named = dict(zip(model.FILE_COUNTER_NAMES, counters))
     shown = " ".join("%s=%d" % (k, v) for k, v in named.items() if v)
-    print("%-13s %5d cycles %4d words %7d bytes  %s" % (
+    print("%-16s %5d cycles %4d words %7d bytes  %s" % (
         case.name, len(stream.lines), len(words), size, shown))
     return size, named
 
@@ -298,55 +305,76 @@ def finish(case):
 # cases
 
 def case_actions():
-    case = Case("actions", "each action alone on frames of several shapes")
+    case = Case("actions", "fcs flips and bad block types alone on frames of several shapes")
     case.rule(0, model.ACTION_FLIP, mask=FLIP_MASK)
     case.rule(1, model.ACTION_BAD_TYPE, code=TYPE_CODE)
-    case.rule(2, model.ACTION_BAD_CODE, code=CONTROL_CODE)
-    case.rule(3, 5, code=0x99, mask=0xFFFFFFFF)
-    first_offsets = (0, 5, 0, 0)
-    for slot in range(4):
-        entries = [
-            model.make_entry(interval=slot + 1, rule=slot, offset=first_offsets[slot]),
-            model.make_entry(interval=4, rule=slot, offset=64 if slot == 1 else 0, repeat=4),
-            park(slot),
-        ]
-        case.slot(slot, 16 * slot, entries)
+    case.slot(0, 0, [
+        model.make_entry(interval=1, rule=0),
+        model.make_entry(interval=2, rule=0, repeat=4),
+        park(0),
+    ])
+    case.slot(1, 16, [
+        model.make_entry(interval=2, rule=1, offset=5),
+        model.make_entry(interval=2, rule=1, offset=64, repeat=4),
+        park(1),
+    ])
 
     s = case.stream
-    rest = 5
+    rest = 14
 
     def gap():
         s.pad()
         s.pause(rest)
 
-    s.frame(70)                    # flip, fcs in a T6
+    s.frame(70)                    # fcs in a T6
     s.frame(80)                    # bad type at byte 5
     gap()
+    s.frame(66, end=3)             # fcs over a data block and a T2
+    s.frame(68)                    # bad type on a T4
+    gap()
+    s.frame(72, end=5)             # fcs in the data block before a T0
+    s.frame(100)                   # bad type on a data block
+    gap()
+    s.frame(67, end=0)             # fcs split over two words
+    s.frame(65)                    # bad type on a T1
+    gap()
+    s.frame(81, good=False)        # flip on a frame with a bad fcs
+    s.frame(64)                    # byte 64 absent, no bad type
+    gap()
+    return case
+
+
+def case_actions_code():
+    case = Case("actions_code", "bad control codes and action 5 alone")
+    case.rule(0, model.ACTION_BAD_CODE, code=CONTROL_CODE)
+    case.rule(1, 5, code=0x99, mask=0xFFFFFFFF)
+    for slot in range(2):
+        case.slot(slot, 16 * slot, [
+            model.make_entry(interval=slot + 1, rule=slot),
+            model.make_entry(interval=2, rule=slot, repeat=4),
+            park(slot),
+        ])
+
+    s = case.stream
+    rest = 14
+
+    def gap():
+        s.pad()
+        s.pause(rest)
+
     s.frame(64)                    # bad code in a T0
     s.frame(75)                    # action 5
     gap()
-    s.frame(66, end=3)             # flip, fcs over a data block and a T2
-    s.frame(68)                    # bad type on a T4
-    gap()
     s.frame(70)                    # bad code in a T6
     s.frame(64)
-    gap()
-    s.frame(72, end=5)             # flip, fcs in the data block before a T0
-    s.frame(100)                   # bad type on a data block
     gap()
     s.frame(71, end=7)             # bad code in the next word's idle
     s.put(IDLE)
     s.frame(90)
     gap()
-    s.frame(67, end=0)             # flip, fcs split over two words
-    s.frame(65)                    # bad type on a T1
-    gap()
     s.frame(79, end=2)             # bad code in the control block after a T7
     s.put(control_block())
     s.frame(64)
-    gap()
-    s.frame(81, good=False)        # flip on a frame with a bad fcs
-    s.frame(64)                    # byte 64 absent, no bad type
     gap()
     s.frame(87, end=4)             # T7 followed by a start, no bad code
     s.frame(64)
@@ -355,67 +383,97 @@ def case_actions():
 
 
 def case_truncate():
-    case = Case("truncate", "truncation with good and bad fcs at every offset mod 8")
+    case = Case("truncate", "truncation at every offset mod 8")
     case.rule(0, model.ACTION_CUT_GOOD)
     case.rule(1, model.ACTION_CUT_BAD, mask=CUT_MASK)
     s = case.stream
     cuts = [
-        # rule, offset, length, start lane
+        # slot and rule, offset, length, start lane
+        (1, 8, 90, 6),       # byte 7 last in its word, fcs and T4 in the next one
         (0, 0, 70, 7),       # whole fcs and T4 in the next word
-        (1, 0, 64, 3),       # cut in the start word
-        (1, 8, 90, None),    # byte 7 last in its word, fcs and T4 in the next one
-        (0, 9, 150, 5),      # new frame cut in its start word, fill over two words
-        (1, 17, 80, None),
+        (1, 17, 158, 4),     # cut in its start word, fill over the next two words
+        (0, 0, 64, 3),       # cut in the start word
+        (1, 17, 80, 4),
         (0, 18, 64, 0),
-        (1, 26, 100, 4),
-        (0, 27, 77, 1),
+        (1, 35, 85, 0),
+        (0, 18, 92, 5),
         (1, 35, 64, 6),
-        (0, 36, 120, None),  # fcs fills the word, T0 in the next one
-        (1, 44, 96, 2),
-        (0, 45, 83, None),   # fcs split 3 and 1, T1 in the next word
-        (1, 53, 88, None),   # fcs split 3 and 1, T1 in the next word
-        (0, 54, 64, None),   # fcs split 2 and 2, T2 in the next word
-        (1, 62, 70, 3),      # new T2 takes the place of the received T6
-        (0, 63, 68, 5),      # new T3 takes the place of the received T4
-        (1, 71, 110, None),  # fcs split 1 and 3, T3 in the next word
+        (0, 44, 128, 1),     # fcs fills the word, T0 in the next one
+        (1, 53, 91, 0),      # fcs split 3 and 1, T1 in the next word
+        (0, 44, 96, 2),
+        (1, 53, 88, 0),      # fcs split 3 and 1, T1 in the next word
+        (0, 62, 72, 7),      # fcs split 2 and 2, T2 in the next word
+        (1, 71, 76, 4),      # new T3 takes the place of the received T4
+        (0, 62, 70, 3),      # new T2 takes the place of the received T6
+        (1, 71, 110, 6),     # fcs split 1 and 3, T3 in the next word
     ]
-    for index, (rule, offset, length, start) in enumerate(cuts):
-        if start is None:
-            start = (6 - (offset - 1) // 8) % 8
-        s.frame(length, start=start, select=[(index % 4, rule, offset)])
+    for slot, offset, length, start in cuts:
+        s.frame(length, start=start, select=[(slot, slot, offset)])
     case.auto_lists()
     return case
 
 
 def case_combine_cut():
-    case = Case("combine_cut", "truncations with each other and with flips and bad types")
+    case = Case("combine_cut", "two truncations on one frame")
     case.rule(0, model.ACTION_CUT_GOOD)
     case.rule(1, model.ACTION_CUT_BAD, mask=CUT_MASK)
-    case.rule(2, model.ACTION_FLIP, mask=FLIP_MASK)
-    case.rule(3, model.ACTION_BAD_TYPE, code=TYPE_CODE)
     s = case.stream
-    first = [(0, 0, 40), (1, 1, 30), (2, 2, 0), (3, 3, 20)]
-    s.frame(90, select=first)
-    s.frame(90, start=3, select=first, gaps={4: 6})
-    s.frame(80, select=[(0, 1, 24), (1, 0, 24), (2, 2, 0), (3, 3, 26)])
-    s.frame(80, select=[(0, 0, 24), (1, 1, 24), (2, 3, 23), (3, 2, 0)])
-    s.frame(72, select=[(0, 2, 0), (1, 3, 9), (2, 0, 10), (3, 1, 12)])
+    s.frame(90, select=[(0, 0, 40), (1, 1, 30)])
+    s.frame(90, start=3, select=[(0, 0, 40), (1, 1, 30)], gaps={4: 6})
+    s.frame(80, select=[(0, 1, 24), (1, 0, 24)])
+    s.frame(80, select=[(0, 0, 24), (1, 1, 24)])
+    case.auto_lists()
+    return case
+
+
+def case_combine_cut_flip():
+    case = Case("combine_cut_flip", "fcs flips with truncations")
+    case.rule(0, model.ACTION_CUT_BAD, mask=CUT_MASK)
+    case.rule(1, model.ACTION_FLIP, mask=FLIP_MASK)
+    s = case.stream
+    s.frame(90, select=[(0, 0, 30), (1, 1, 0)])
+    s.frame(90, start=3, select=[(0, 0, 30), (1, 1, 0)], gaps={4: 6})
+    s.frame(90, start=3, select=[(0, 0, 30), (1, 1, 0)], gaps={4: 5})
+    case.auto_lists()
+    return case
+
+
+def case_combine_cut_type():
+    case = Case("combine_cut_type", "bad block types with truncations")
+    case.rule(0, model.ACTION_CUT_BAD, mask=CUT_MASK)
+    case.rule(1, model.ACTION_BAD_TYPE, code=TYPE_CODE)
+    s = case.stream
+    s.frame(80, select=[(0, 0, 26), (1, 1, 25)])
+    s.frame(80, select=[(0, 0, 26), (1, 1, 26)])
+    s.frame(90, start=6, select=[(0, 0, 70), (1, 1, 71)], inner={9: [error_block(0b11)]})
+    s.frame(72, select=[(0, 0, 70), (1, 1, 71)])
     case.auto_lists()
     return case
 
 
 def case_combine_mark():
-    case = Case("combine_mark", "bad block types and flips together")
+    case = Case("combine_mark", "two bad block types on one frame")
     case.rule(0, model.ACTION_BAD_TYPE, code=TYPE_CODE)
     case.rule(1, model.ACTION_BAD_TYPE, code=0x33)
-    case.rule(2, model.ACTION_FLIP, mask=FLIP_MASK)
-    case.rule(3, model.ACTION_FLIP, mask=0x0000FF01)
     s = case.stream
-    first = [(0, 1, 10), (1, 0, 14), (2, 2, 0), (3, 3, 0)]
-    s.frame(80, select=first)
-    s.frame(64, select=first)
-    s.frame(68, select=[(0, 0, 64), (1, 1, 40), (2, 2, 0), (3, 1, 66)])
-    s.frame(72, select=[(0, 0, 70), (1, 1, 7), (2, 3, 0), (3, 0, 2)])
+    s.frame(68, select=[(0, 1, 66), (1, 0, 64)])
+    s.frame(80, select=[(0, 1, 66), (1, 0, 64)])
+    s.frame(68, select=[(0, 1, 66), (1, 0, 40)])
+    s.frame(72, select=[(0, 0, 2), (1, 1, 7)])
+    case.auto_lists()
+    return case
+
+
+def case_combine_flip():
+    case = Case("combine_flip", "fcs flips and bad block types on one frame")
+    case.rule(0, model.ACTION_FLIP, mask=FLIP_MASK)
+    case.rule(1, model.ACTION_BAD_TYPE, code=TYPE_CODE)
+    s = case.stream
+    pick = [(0, 0, 0), (1, 1, 64)]
+    s.frame(68, select=pick)
+    s.frame(72, select=pick)
+    s.frame(67, end=0, select=pick)
+    s.frame(80, select=pick)
     case.auto_lists()
     return case
 
@@ -429,8 +487,8 @@ def case_two_cuts():
     s.put(IDLE)
     s.frame(90, select=[(1, 1, 12)])
     s.pad()
-    s.frame(72, end=2, select=[(2, 0, 60)])
-    s.frame(72, select=[(3, 1, 0)])
+    s.frame(72, end=2, select=[(0, 0, 60)])
+    s.frame(72, select=[(1, 1, 0)])
     s.pad()
     s.frame(72, end=6, select=[(0, 1, 61)])
     s.frame(64, select=[(1, 0, 3)])
@@ -441,9 +499,9 @@ def case_two_cuts():
 def case_terminate():
     case = Case("terminate", "terminates at all 64 word positions")
     case.rule(0, model.ACTION_FLIP, mask=FLIP_MASK)
+    case.rule(1, 6, code=0x5A, mask=0xFFFFFFFF)
     case.slot(0, 0, [model.make_entry(interval=2, rule=0, repeat=32), park(0)])
-    for slot in range(1, 4):
-        case.slot(slot, 8, [park(0)])
+    case.slot(1, 8, [model.make_entry(interval=3, rule=1, offset=60, repeat=21), park(1)])
     s = case.stream
     bad = {5, 22, 41, 63}
     count = 0
@@ -458,9 +516,9 @@ def case_terminate():
 def case_fcs_split():
     case = Case("fcs_split", "fcs bytes in the word before the terminate")
     case.rule(0, model.ACTION_FLIP, mask=FLIP_MASK)
+    case.rule(1, model.ACTION_FLIP, mask=0x0000FF01)
     case.slot(0, 0, [model.make_entry(interval=1, rule=0, repeat=13), park(0)])
-    for slot in range(1, 4):
-        case.slot(slot, 8, [park(0)])
+    case.slot(1, 8, [model.make_entry(interval=2, rule=1, repeat=6), park(1)])
     s = case.stream
     for pause in (0, 5, 6):
         for tail in range(4):
@@ -475,8 +533,6 @@ def case_broken():
     case.rule(1, model.ACTION_FLIP, mask=FLIP_MASK)
     case.slot(0, 0, [model.make_entry(interval=0, rule=0, offset=2, repeat=0xFFFF), park(0)])
     case.slot(1, 4, [model.make_entry(interval=1, rule=1, repeat=1000), park(1)])
-    for slot in range(2, 4):
-        case.slot(slot, 8, [park(0)])
     s = case.stream
     garbage = s.payload(8)
 
@@ -529,16 +585,14 @@ def case_late_error():
     case = Case("late_error", "truncated frames that go bad later, and cuts not made")
     case.rule(0, model.ACTION_CUT_GOOD)
     case.rule(1, model.ACTION_BAD_CODE, code=CONTROL_CODE)
-    case.rule(2, model.ACTION_BAD_TYPE, code=TYPE_CODE)
-    case.rule(3, model.ACTION_CUT_BAD, mask=CUT_MASK)
     s = case.stream
-    s.frame(200, select=[(0, 0, 20), (1, 1, 0)], inner={20: [error_block(0b00)]})
-    s.frame(90, start=0, select=[(2, 3, 53)], gaps={7: 5})
-    s.frame(90, start=4, select=[(3, 0, 30), (1, 2, 5)], inner={4: [error_block(0b11)]})
-    s.frame(120, start=2, select=[(0, 0, 35), (2, 1, 0)], blocks=14)
+    s.frame(90, start=7, select=[(0, 0, 61), (1, 1, 0)], gaps={8: 5})
+    s.frame(90, start=7, select=[(0, 0, 61), (1, 1, 0)], gaps={8: 6})
+    s.frame(64, select=[(0, 0, 61), (1, 1, 0)])
+    s.frame(200, start=0, select=[(0, 0, 35), (1, 1, 0)], inner={20: [error_block(0b00)]})
+    s.frame(90, start=4, select=[(0, 0, 35), (1, 1, 0)], inner={4: [error_block(0b11)]})
+    s.frame(120, start=2, select=[(0, 0, 35), (1, 1, 0)], blocks=14)
     s.frame(64)
-    s.frame(72, select=[(3, 0, 70), (1, 2, 71)])
-    s.frame(90, start=0, select=[(2, 3, 53)], gaps={7: 6})
     case.auto_lists()
     return case
 
@@ -546,30 +600,35 @@ def case_late_error():
 def case_schedule():
     case = Case("schedule", "list walks, wraps and skipped entries")
     case.rule(0, model.ACTION_BAD_TYPE, code=TYPE_CODE)
-    case.rule(2, 6, code=0x5A, mask=0xFFFFFFFF)
-    case.rule(3, model.ACTION_FLIP, mask=FLIP_MASK, armed=False)
+    case.rule(1, model.ACTION_FLIP, mask=FLIP_MASK, armed=False)
+
+    # rule 2 and its counter are absent, so these writes change nothing
+    case.rule(2, model.ACTION_FLIP, mask=0xFFFFFFFF)
+    case.write(0x004A, 0x1234)
+    case.write(0x004B, 0x5678)
 
     def pick(offset, **fields):
-        return model.make_entry(interval=2, rule=0, offset=offset, **fields)
+        return model.make_entry(rule=0, offset=offset, **fields)
 
-    case.slot(0, 0x10, [pick(3), pick(11, last=True)])
-    case.slot(1, 0x20, [pick(19), pick(27), pick(35)], length=2)
-    case.slot(2, 0xFE, [pick(43), pick(51, repeat=0), pick(59), pick(67)], length=3)
-    case.slot(3, 0x30, [
-        model.make_entry(interval=1, rule=3),
-        model.make_entry(interval=8, rule=2, offset=99),
-        model.make_entry(interval=1, rule=5),
-        park(0),
-    ])
+    def skip(rule):
+        return model.make_entry(interval=1, rule=rule)
+
+    case.slot(0, 0xFF, [pick(43, interval=2), pick(51, interval=2, repeat=0), pick(59)], length=2)
+    case.slot(1, 0x10, [skip(1), pick(3, interval=2), skip(2), pick(11, interval=4, last=True),
+                        pick(19)])
+
+    # the skip after the first pick of slot 1 needs a whole fetch before the next frame
     s = case.stream
-    for index in range(8):
-        s.wait_until(index * 33)
+    for line in (0, 33, 98, 131, 164, 197):
+        s.wait_until(line)
         s.frame(76)
     return case
 
 
-CASES = (case_actions, case_truncate, case_combine_cut, case_combine_mark, case_two_cuts,
-         case_terminate, case_fcs_split, case_broken, case_late_error, case_schedule)
+CASES = (case_actions, case_actions_code, case_truncate, case_combine_cut,
+         case_combine_cut_flip, case_combine_cut_type, case_combine_mark, case_combine_flip,
+         case_two_cuts, case_terminate, case_fcs_split, case_broken, case_late_error,
+         case_schedule)
 
 
 def main():

@@ -180,6 +180,41 @@ def test_counter_capture_and_write():
     assert tile.read_reg(0x0001) == 1 and tile.read_reg(0x0100) == 0
 
 
+def test_absent_rules_and_slots_are_unmapped():
+    assert model.RULES == 2
+    tile = model.Tile()
+    for address in (0x14, 0x15, 0x16, 0x17, 0x24, 0x25, 0x26, 0x27, 0x4A, 0x4B):
+        tile.write_reg(address, 0xFFFFFFFF)
+        assert tile.read_reg(address) == 0, hex(address)
+    assert tile.read_reg(0x12) == 0 and tile.read_reg(0x22) == 0
+    tile.write_reg(0x12, 0xFFFFFFFF)
+    tile.write_reg(0x49, 5)
+    assert tile.read_reg(0x12) == 0xFF0F
+    assert tile.counters()[7:] == [0, 5, 0, 0]
+
+
+def test_absent_rule_entries_are_skipped():
+    tile = model.Tile()
+    tile.write_sched(0, model.make_entry(rule=model.RULES))
+    tile.write_sched(1, model.make_entry(rule=7))
+    tile.write_sched(2, model.make_entry(interval=1, rule=0, repeat=100))
+    tile.write_sched(3, model.make_entry(interval=0xFFFF, rule=0, last=True))
+    tile.write_reg(0x20, 0)
+    for slot in range(1, model.RULES):
+        tile.write_reg(0x20 + 2 * slot, 3)
+    tile.write_reg(0x10 + 2 * model.RULES, 1)
+    tile.write_reg(0x11, 0xFFFFFFFF)
+    tile.write_reg(0x10, 1)
+    tile.write_reg(0x00, 0x3)
+    counts = dict(zip(model.FILE_COUNTER_NAMES, tile.counters()))
+    assert counts["skipped"] == 2
+    assert tile.read_reg(0x21) & 0x3FF == 0x300
+    frame, blocks = frame_blocks(64)
+    out = out_blocks(run(tile, words_of(blocks)))
+    assert model.block_byte(out[8], 7) == frame[63] ^ 0xFF
+    assert tile.counters()[7:] == [1, 0, 0, 0]
+
+
 def test_committed_cases_match_model():
     names = (CASES / "index.txt").read_text().split()
     assert names
