@@ -319,16 +319,17 @@ region and the eight tiles in port order with 10 um channels between them.
 Tile
 ~~~~
 
-The trial tile outline is 64 x 160 um (1:2.5). About 8,200 flops at
-0.365 um2 and 19,800 other cells at 0.10 um2 make 4,970 um2, and 5% for the
-tree and hold buffers makes 5,220 um2, which at 52% utilization is
-10,040 um2, or 63.4 x 158 um. The outline is fixed at RTL freeze from the
-measured cell area.
+The plan's outline of 64 x 160 um came from an estimate of 28,000 cells. The
+first synthesis at two rules gave 65,408 cells and 8,640 um2 of cell area,
+which the scan flops raise to about 9,400 um2. With 5% for the tree and hold
+buffers this is 9,870 um2, which at 52% utilization needs 18,980 um2, so the
+trial outline is 87 x 218 um (1:2.5). The outline is fixed at RTL freeze from
+the measured cell area.
 
 The south edge carries ``gen_data`` in bit order with block 0 at the west end,
 then ``gen_valid``, ``gen_ready`` and the scan inputs. The north edge carries
 ``pcs_data`` in the same order, ``pcs_valid`` and the scan outputs. About 554
-pins on a 64 um edge give one pin per 0.23 um on each of M3 and M5, the two
+pins on an 87 um edge give one pin per 0.31 um on each of M3 and M5, the two
 vertical layers that the pins alternate on. The west edge carries the clock,
 the reset chain input, the forward ring input, the return ring output, the
 schedule bus input and the request output, and the east edge the matching
@@ -343,11 +344,11 @@ the west and east edges.
 Strip
 ~~~~~
 
-The strip is about 692 x 174 um. The top region at the west end is about
-100 um wide and holds the ring and reset ports, the head, the arbiter and the
-eight memories in three columns of three, three and two, 126 um tall and about
-50 um wide with their pins facing the logic. Eight tiles of 64 um and seven
-channels of 10 um take 582 um. Bands of rows about 6 um high run along the
+With the trial tile the strip is about 866 x 232 um (3.7:1). The top region
+at the west end is about 100 um wide and holds the ring and reset ports, the
+head, the arbiter and the eight memories in three columns of three, three and
+two, 126 um tall and about 50 um wide with their pins facing the logic. Eight
+tiles of 87 um and seven channels of 10 um take 766 um. Bands of rows about 6 um high run along the
 south and north edges for the port buffers, and they are the only horizontal
 top-level routing outside the top region. Each ``gen{k}`` and ``pcs{k}`` port
 lies directly below or above the matching tile pin. The channels carry only
