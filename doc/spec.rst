@@ -388,16 +388,16 @@ loaded with 4 fF.
      - 450 ps
    * - tile to tile (ring, requests, schedule bus, reset chain)
      - none
-     - 600 ps each way
+     - 350 ps in, 700 ps out
    * - ring ports
      - 5 ns on ``ring_clk``
      - none
 
 The tile's budgets are the top's plus 50 ps for the port buffer in the band and
-the wire of about 10 um to the tile pin. Between tiles the driving tile's
-register, its output buffer and the receiving tile's input path each keep
-400 ps of the 1,000 ps period, and 200 ps is left for the channel wire and
-skew. In ``shift`` every port has 5 ns each way on the 10 ns clocks.
+the wire of about 10 um to the tile pin. Every output between tiles leaves a
+register, so the driving tile keeps 300 ps for its clock-to-output and output
+buffer, the receiving tile's input logic gets 650 ps, and 50 ps is left for the
+channel wire. In ``shift`` every port has 5 ns each way on the 10 ns clocks.
 
 Power and IR drop
 -----------------

@@ -1,5 +1,5 @@
 module fei_decoder #(
-  parameter int RULES = 4
+  parameter int RULES = 2
 ) (
   input  logic                clk,
   input  logic                rst,

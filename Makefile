@@ -1,0 +1,144 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_THREADS ?= 4
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+TCLSH ?= tclsh
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+COMMON := flow/scripts/common.tcl
+TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M kB peak"
+
+export NUM_THREADS
+export YOSYS_MAX_THREADS := $(NUM_THREADS)
+export QT_QPA_PLATFORM := offscreen
+
+# A stage runs only when the content of its inputs has changed. The stamp
+# beside each checkpoint is the sha256 of the inputs' names and contents, so
+# an input rewritten with the same content leaves the stage alone.
+#   $(call stage,level,name,checkpoint,inputs,command)
+define stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@for input in $(4); do \
+	  if [ ! -f $$input ]; then echo "$(1) $(2): input $$input is missing"; exit 1; fi; \
+	done; \
+	stamp=$$(sha256sum $(4) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$(cat $(3).sha 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  echo "$(1) $(2): running"; \
+	  rm -f $(3).sha; \
+	  if $(TIME) -o $(BUILD)/$(1)/logs/$(2).time $(5) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	    echo "$$stamp" > $(3).sha; \
+	    echo "$(1) $(2): done, $$(tail -1 $(BUILD)/$(1)/logs/$(2).time)"; \
+	  else \
+	    { grep -v "STA-1212" $(BUILD)/$(1)/logs/$(2).log || true; } | tail -30; \
+	    echo "$(1) $(2): failed, see $(BUILD)/$(1)/logs/$(2).log"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# environment of every stage script
+#   $(call env,level,input,output)
+env = env LEVEL=$(1) IN=$(2) OUT=$(3) REPORTS_DIR=$(BUILD)/$(1)/reports
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-pdn tile-place
+.PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
+.PHONY: ci ci-flow check-tile check-top clean-tile clean-top tile-views
+
+# tile
+TILE := $(BUILD)/fei_tile
+TILE_CONFIG := flow/fei_tile/config.tcl
+
+tile: tile-place
+
+tile-synth:
+	$(call stage,fei_tile,synth,$(TILE)/synth.v,$(RTL_FILES) flow/scripts/synth.tcl $(COMMON),\
+	  $(call env,fei_tile,,$(TILE)/synth.v) RTL_FILES="$(RTL_FILES)" TMPDIR=$(TILE)/logs $(YOSYS) -q -l $(TILE)/logs/synth.yosys.log -c flow/scripts/synth.tcl)
+
+tile-scan: tile-synth
+	$(call stage,fei_tile,scan,$(TILE)/scan.odb,$(TILE)/synth.v $(TILE)/synth.v.kit flow/scripts/scan_swap.tcl $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/synth.v,$(TILE)/scan.odb) $(OPENROAD_RUN) flow/scripts/scan_swap.tcl)
+
+tile-floorplan: tile-scan
+	$(call stage,fei_tile,floorplan,$(TILE)/floorplan.odb,$(TILE)/scan.odb flow/fei_tile/floorplan.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/scan.odb,$(TILE)/floorplan.odb) $(OPENROAD_RUN) flow/fei_tile/floorplan.tcl)
+
+tile-pins: tile-floorplan
+	$(call stage,fei_tile,pins,$(TILE)/pins.odb,$(TILE)/floorplan.odb flow/fei_tile/pins.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/floorplan.odb,$(TILE)/pins.odb) $(OPENROAD_RUN) flow/fei_tile/pins.tcl)
+
+tile-pdn: tile-pins
+	$(call stage,fei_tile,pdn,$(TILE)/pdn.odb,$(TILE)/pins.odb flow/fei_tile/pdn.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/pins.odb,$(TILE)/pdn.odb) $(OPENROAD_RUN) flow/fei_tile/pdn.tcl)
+
+tile-place: tile-pdn
+	$(call stage,fei_tile,place,$(TILE)/place.odb,$(TILE)/pdn.odb flow/fei_tile/place.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/pdn.odb,$(TILE)/place.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/place.tcl)
+	$(call stage,fei_tile,report,$(TILE)/reports/place.txt,$(TILE)/place.odb flow/fei_tile/report.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/place.odb,$(TILE)/reports/place.txt) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/report.tcl)
+
+# the tile's views for the top, one corner a session
+tile-views: tile-place
+	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+
+# top, with the tile as a hardened macro
+TOP := $(BUILD)/fei_top
+TOP_VIEWS := $(wildcard $(TILE)/views/fei_tile.lef $(TILE)/views/fei_tile_*.lib)
+TOP_SHARED := $(COMMON) $(wildcard flow/fei_top/config.tcl) $(TOP_VIEWS)
+
+top: top-place
+
+top-synth:
+	$(call stage,fei_top,synth,$(TOP)/synth.v,$(RTL_FILES) flow/scripts/synth.tcl $(COMMON),\
+	  $(call env,fei_top,,$(TOP)/synth.v) RTL_FILES="$(RTL_FILES)" TMPDIR=$(TOP)/logs $(YOSYS) -q -l $(TOP)/logs/synth.yosys.log -c flow/scripts/synth.tcl)
+
+top-scan: top-synth
+	$(call stage,fei_top,scan,$(TOP)/scan.odb,$(TOP)/synth.v $(TOP)/synth.v.kit flow/scripts/scan_swap.tcl $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/synth.v,$(TOP)/scan.odb) $(OPENROAD_RUN) flow/scripts/scan_swap.tcl)
+
+top-floorplan: top-scan
+	$(call stage,fei_top,floorplan,$(TOP)/floorplan.odb,$(TOP)/scan.odb flow/fei_top/floorplan.tcl $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/scan.odb,$(TOP)/floorplan.odb) $(OPENROAD_RUN) flow/fei_top/floorplan.tcl)
+
+top-pins: top-floorplan
+	$(call stage,fei_top,pins,$(TOP)/pins.odb,$(TOP)/floorplan.odb flow/fei_top/pins.tcl $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/floorplan.odb,$(TOP)/pins.odb) $(OPENROAD_RUN) flow/fei_top/pins.tcl)
+
+top-pdn: top-pins
+	$(call stage,fei_top,pdn,$(TOP)/pdn.odb,$(TOP)/pins.odb flow/fei_top/pdn.tcl $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/pins.odb,$(TOP)/pdn.odb) $(OPENROAD_RUN) flow/fei_top/pdn.tcl)
+
+top-place: top-pdn
+	$(call stage,fei_top,place,$(TOP)/place.odb,$(TOP)/pdn.odb flow/fei_top/place.tcl $(wildcard flow/fei_top/report.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/pdn.odb,$(TOP)/place.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/place.tcl)
+
+# floorplan and scan checks
+check-tile:
+	$(TCLSH) scripts/check_floorplan.tcl fei_tile
+
+check-top:
+	$(TCLSH) scripts/check_floorplan.tcl fei_top
+
+ci-flow: tile-place
+	$(MAKE) --no-print-directory check-tile
+
+# the test command of every landing
+ci:
+	bash scripts/ci.sh
+
+clean-tile:
+	rm -rf $(TILE)/*
+
+clean-top:
+	rm -rf $(TOP)/*

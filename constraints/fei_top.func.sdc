@@ -1,0 +1,70 @@
+# times in ps, capacitances in fF
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+
+# scan_en is 0 in the functional mode, which holds every scan flop on its
+# functional input and every clock gate on its enable
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is 0 in the functional mode, so both resets come from their synchronizers
+set_case_analysis 0 [get_ports test_mode]
+
+# neighbouring arrays and the host
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the schedule memory has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# port budgets count from the mean clock arrival at the top's own registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# generator and pcs
+set gen_inputs [get_ports {gen*_data[*] gen*_valid}]
+set_input_delay {*}$core_outside -max 450 $gen_inputs
+set_input_delay {*}$core_outside -min 0 $gen_inputs
+set pcs_outputs [get_ports {pcs*_data[*] pcs*_valid gen*_ready}]
+set_output_delay {*}$core_outside -max 400 $pcs_outputs
+set_output_delay {*}$core_outside -min 0 $pcs_outputs
+
+# register ring host, and the ring reset, on the ring clock
+set ring_inputs [get_ports {ring_in_data[*] ring_in_sop ring_in_valid}]
+set ring_outputs [get_ports {ring_in_ready ring_out_*}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_input_delay {*}$ring_outside -max 450 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+
+# core reset, mode and scan ports
+set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -max 450 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# crossings between the clocks
+# the Gray pointers into their synchronizers, the ring queue words read behind
+# them and each reset pin into the other domain's synchronizer settle within
+# one core period, so a pointer never moves twice in flight and a word is
+# stable before its pointer is seen
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the same bound from the core side into the ring side
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the synchronizers sample at any phase, so no hold check applies across the clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# likewise from the core side into the ring side
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

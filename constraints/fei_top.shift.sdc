@@ -1,0 +1,55 @@
+# times in ps, capacitances in fF
+
+# both clocks at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+
+# scan_en is 1 while the chains shift, which selects the scan input of every
+# scan flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+# test_mode is 1 while the chains shift, so both resets bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# neighbouring arrays and the host
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the schedule memory has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# every port has half the shift period each way
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_sop ring_in_valid ring_rst_n}]
+set ring_outputs [get_ports {ring_in_ready ring_out_*}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set core_inputs [get_ports {gen*_data[*] gen*_valid core_rst_n scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {pcs*_data[*] pcs*_valid gen*_ready scan_out[*]}]
+set_input_delay {*}$core_outside -max 5000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# crossings between the clocks, which stay asynchronous while shifting
+# the synchronizer flops are not scanned, so Gray pointers and ring queue
+# words still reach them, and they keep the functional bound of one core period
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the same bound from the core side into the ring side
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the synchronizers sample at any phase, so no hold check applies across the clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# likewise from the core side into the ring side
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

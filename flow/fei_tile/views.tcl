@@ -1,0 +1,123 @@
+source [file dirname [info script]]/../scripts/common.tcl
+
+# one corner a session, or the fast view picks up the slow clock-to-output
+set corner [flow_env CORNER]
+if {$corner ni $corner_names} {
+  stage_fail "views: corner $corner is not one of $corner_names"
+}
+file mkdir $tile_views_dir
+
+# the checkpoint brings the LEFs, so only this corner's Liberty is read
+set_thread_count [flow_env NUM_THREADS 4]
+read_checkpoint [flow_env IN]
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+set_platform_rc
+
+# the view is built from the clock alone
+# a driving cell on the clock port would be counted into every arc, and the
+# top applies its own derates, uncertainty and port budgets
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+
+# before the tree is built the clock port drives every register itself, and
+# that one wire would read as a latency of nanoseconds, so the clock stays
+# ideal and the view carries no clock tree path until a tree stands behind
+# the port
+set clock_loads [llength [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms]]
+if {$clock_loads <= 64} {
+  set_propagated_clock [all_clocks]
+}
+
+# extracted once the tile is routed, estimated before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+set lef $tile_views_dir/fei_tile.lef
+set lib $tile_views_dir/fei_tile_$corner.lib
+write_abstract_lef -bloat_occupied_layers $lef.partial
+write_timing_model -library_name fei_tile_$corner -cell_name fei_tile $lib.partial
+
+# outputs that a tie cell holds have no arc in the model, so their value is
+# written as the pin's function, which the top's timer then treats as a tie
+sta::find_logic_constants
+set constants {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set value [sta::pin_sim_logic_value [sta::find_pin $name]]
+  if {$value in {0 1}} {
+    dict set constants $name $value
+  }
+}
+set file [open $lib.partial]
+set lib_text [read $file]
+close $file
+set anchor "direction : output;"
+dict for {name value} $constants {
+  set start [string first "pin(\"$name\")" $lib_text]
+  if {$start < 0} {
+    stage_fail "views: $lib.partial has no pin $name"
+  }
+  set at [expr {[string first $anchor $lib_text $start] + [string length $anchor]}]
+  set lib_text [string cat [string range $lib_text 0 [expr {$at - 1}]] \
+    "\n      function : \"$value\";" [string range $lib_text $at end]]
+}
+proc drop_timing_group {text type} {
+  set at [string first "timing_type : $type;" $text]
+  if {$at < 0} {
+    return $text
+  }
+  set start [string last "timing() \{" $text $at]
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    set char [string index $text $index]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} break
+    }
+  }
+  return [string replace $text $start $index]
+}
+if {$clock_loads > 64} {
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set lib_text [drop_timing_group $lib_text $type]
+  }
+}
+set file [open $lib.partial w]
+puts -nonewline $file $lib_text
+close $file
+
+# a view without the data pins, the supply pins or the setup arcs is no use
+set file [open $lef.partial]
+set lef_text [read $file]
+close $file
+foreach {pin bit} {core_clk {} gen_data 527 pcs_data 527 scan_in 23 VDD {} VSS {}} {
+  set pattern "PIN $pin"
+  if {$bit ne ""} {
+    append pattern {\\?\[} $bit {\\?\]}
+  }
+  if {![regexp "$pattern\\s" $lef_text]} {
+    stage_fail "views: $lef.partial has no pin $pin $bit"
+  }
+}
+if {![regexp {timing_type\s*:\s*setup_rising} $lib_text]} {
+  stage_fail "views: $lib.partial has no setup arcs"
+}
+
+file rename -force $lef.partial $lef
+file rename -force $lib.partial $lib
+puts "views: $lef and $lib at $corner, [dict size $constants] outputs held constant, clock [expr {$clock_loads <= 64 ? "propagated" : "ideal"}]"

@@ -1,0 +1,53 @@
+# strip
+set site asap7sc7p5t
+set column_grid 0.432
+set channel_width 10.0
+set tile_left 103.248
+set east_margin 4.0
+set band_rows 22
+set halo_rows 2
+set margin_rows 2
+
+# memories, west to east
+set memory_columns {{0 1 2} {3 4 5} {6 7}}
+set memory_orients {MY R0 MY}
+set head_logic_width 20.0
+set memory_pin_keepout 2.0
+
+# taps
+set tap_distance 25
+set tap_halo_x 0.54
+set bare_row_tap_step 20.0
+
+# pins
+set west_pin_layer M4
+set west_pin_start 2.016
+set west_pin_pitch 0.384
+set clock_pin_layer M5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_region_pitch 5.4
+set m5_pin_clearance 0.05
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 5.4
+set m7_strap_offset 2.0
+set m8_strap_width 1.6
+set m8_strap_spacing 1.6
+set m8_strap_pitch 10.8
+set m8_strap_offset 4.0
+set m9_strap_width 1.6
+set m9_strap_spacing 2.4
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.55
+set signal_layers M2-M7
+set clock_layers M4-M7
