@@ -11,6 +11,7 @@
     "rtl/fei_datapath.sv",
     "rtl/fei_decoder.sv",
     "rtl/fei_dp_apply.sv",
+    "rtl/fei_dp_classify.sv",
     "rtl/fei_dp_place.sv",
     "rtl/fei_dp_stage.sv",
     "rtl/fei_merge.sv",

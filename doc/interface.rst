@@ -223,7 +223,7 @@ checked. A frame's byte count saturates at 16383.
    * - Counter
      - Adds
    * - ``CNT_FRAMES``
-     - one for each start block accepted (up to 4 a word)
+     - one for each start block accepted (up to 8 a word)
    * - ``CNT_FCS_ERR``
      - one for each well-formed frame whose CRC over all its bytes does not end
        at the residue
@@ -338,6 +338,21 @@ fill after a truncation and the injection counts.
   When some FCS bytes lie in the word before the terminate, they are flipped
   only if no more than 5 invalid cycles separate the two words. The bytes in
   the terminate's own word are always flipped.
+
+Details of the rules above:
+
+* A runt that spans two words is offered, so a change that lies in its first
+  word is made.
+* When two slots select one frame for the same flip rule, their masks XOR
+  together and cancel.
+* The next word for a truncation is the valid word after the one that holds
+  byte N-1 (the start word for N = 0).
+* A new terminate has its reserved bits and control codes at 0, apart from a
+  bad control code.
+* After a T7 in block 7, a bad control code lands in block 0 of the next valid
+  word however many invalid cycles come between.
+* A block replaced by the enable sequence is a plain idle block, even where a
+  bad control code would have landed.
 
 Port enable and reset
 ~~~~~~~~~~~~~~~~~~~~~

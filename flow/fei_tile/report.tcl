@@ -97,8 +97,10 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
 report_cell_usage -verbose -file $reports/$stage.cells.txt
 
-# layout picture, nets hidden so that the cells show
-save_image -width 200 -display_option {Nets/* false} $reports/$stage.png
+# layout picture, cells coloured by unit
+write_def $reports/$stage.def
+exec python3 [file dirname [info script]]/../scripts/picture.py $reports/$stage.def $reports/$stage.png 240 {*}$cell_lefs
+file delete $reports/$stage.def
 
 set file [open $summary]
 puts [read $file]

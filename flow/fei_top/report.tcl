@@ -165,12 +165,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.ho
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
 report_cell_usage -verbose -file $reports/$stage.cells.txt
 
-# layout pictures of the strip and of the top region with tile 0, with the
-# metal hidden so that the cells show
-save_image -width 1400 -display_option {Layers/* false} $reports/$stage.png
-set west [expr {double($strip_left) / $dbu + 80.0}]
-set die [$block getDieArea]
-save_image -width 900 -area [list 0 0 $west [expr {double([$die yMax]) / $dbu}]] \
-  -display_option {Layers/* false} $reports/${stage}_west.png
+# layout picture of the strip, cells coloured by unit and macros framed
+write_def $reports/$stage.def
+exec python3 [file dirname [info script]]/../scripts/picture.py $reports/$stage.def $reports/$stage.png 1000 \
+  {*}$cell_lefs $fakeram_lef $tile_views_dir/fei_tile.lef
+file delete $reports/$stage.def
 
 puts [read [open $reports/$stage.txt]]

@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS with estimated
+parasitics after placement, hold with ideal clocks; overflow and DRC are
+given once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-r4
+     - fei_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,379
+     - ``rules.rst``
+   * - synth-r2
+     - fei_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,640
+     - ``rules.rst``
+   * - place-64x160
+     - fei_tile
+     - placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - 10,848
+     - ``tile_outline.rst``
+   * - place-87x218
+     - fei_tile
+     - placement
+     - +35.7
+     - 0
+     - +18.9
+     -
+     -
+     - 7,914
+     - ``tile_outline.rst``
+   * - place-82x205
+     - fei_tile
+     - placement
+     - +32.9
+     - 0
+     - +18.9
+     -
+     -
+     - 7,917
+     - ``tile_outline.rst``
