@@ -27,7 +27,7 @@ First review
      - The check compares the closing state with the residue advanced by the
        same count, from a table of 64 constants, and needs no correction.
      - bench ``+test=positions`` (terminates at all 64 positions, no FCS error
-       counted); model case ``positions``
+       counted); model case ``terminate``
    * - R2
      - A truncation point inside a lane cannot get its FCS from the eight lane
        terms (a 64-byte frame from block 7 cut at offset 29 is wrong for 7
@@ -174,4 +174,5 @@ Second reading
      - minor
      - Only the winning truncation's mask applies, flips of the received FCS
        are dropped, and at equal offsets the lowest slot wins.
-     - model case ``combine``; bench ``+test=actions``
+     - model cases ``combine_cut`` and ``combine_cut_flip``; bench
+       ``+test=actions``

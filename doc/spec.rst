@@ -322,14 +322,18 @@ Tile
 The plan's outline of 64 x 160 um came from an estimate of 28,000 cells. The
 first synthesis at two rules gave 65,408 cells and 8,640 um2 of cell area,
 which the scan flops raise to about 9,400 um2. With 5% for the tree and hold
-buffers this is 9,870 um2, which at 52% utilization needs 18,980 um2, so the
-trial outline is 87 x 218 um (1:2.5). The outline is fixed at RTL freeze from
-the measured cell area.
+buffers this is 9,870 um2, which at 52% utilization needs 18,980 um2. The
+data path then shrank to 50,111 cells, and the placed tile holds 7,917 um2 of
+cells with its port buffers. With the taps and 5% for the tree and hold
+buffers, 52% needs a core of about 16,200 um2, so the trial outline is
+82.08 x 205.2 um (1:2.5, the width on the 0.432 um column grid and the height
+on the 0.27 um row grid). The outline is fixed at RTL freeze from the measured
+cell area.
 
 The south edge carries ``gen_data`` in bit order with block 0 at the west end,
 then ``gen_valid``, ``gen_ready`` and the scan inputs. The north edge carries
 ``pcs_data`` in the same order, ``pcs_valid`` and the scan outputs. About 554
-pins on an 87 um edge give one pin per 0.31 um on each of M3 and M5, the two
+pins on an 82 um edge give one pin per 0.30 um on each of M3 and M5, the two
 vertical layers that the pins alternate on. The west edge carries the clock,
 the reset chain input, the forward ring input, the return ring output, the
 schedule bus input and the request output, and the east edge the matching
@@ -344,11 +348,13 @@ the west and east edges.
 Strip
 ~~~~~
 
-With the trial tile the strip is about 866 x 232 um (3.7:1). The top region
+With the trial tile the strip is 837.2 x 219.2 um (3.8:1). The top region
 at the west end is about 100 um wide and holds the ring and reset ports, the
 head, the arbiter and the eight memories in three columns of three, three and
-two, 126 um tall and about 50 um wide with their pins facing the logic. Eight
-tiles of 87 um and seven channels of 10 um take 766 um. Bands of rows about 6 um high run along the
+two, 126 um tall and about 50 um wide with their pins facing the logic. The
+tiles stand at a pitch of 92.448 um, a multiple of the 0.432 um column grid so
+that every tile pin meets the top's tracks, which leaves channels of
+10.368 um. Bands of rows about 6 um high run along the
 south and north edges for the port buffers, and they are the only horizontal
 top-level routing outside the top region. Each ``gen{k}`` and ``pcs{k}`` port
 lies directly below or above the matching tile pin. The channels carry only
@@ -361,7 +367,7 @@ Clocking
 
 ``core_clk`` enters at the middle of the south edge, between tiles 3 and 4,
 and runs both ways as a buffered trunk in the south band, so the farthest tile
-is about 310 um away. A spur rises in each channel to the tile's clock pin.
+is about 320 um away. A spur rises in each channel to the tile's clock pin.
 The tile's timing view clocks its pins early by its insertion delay, and the
 top's own registers and memories are balanced to the arrival at the tiles'
 port registers. ``ring_clk`` serves only the head and enters at the west end.

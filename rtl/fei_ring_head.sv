@@ -59,6 +59,7 @@ module fei_ring_head (
   logic [3:0]  count;
   logic [63:0] packet;
   logic [63:0] packet_next;
+  logic        memory_access;
   logic        packet_load;
   logic        packet_clk;
   logic        to_head;
@@ -135,7 +136,8 @@ module fei_ring_head (
   assign stage_write = (state == EXECUTE) & to_head & sched_access & is_write & ~packet[32];
   assign scratch_write = (state == EXECUTE) & to_head & is_write & (packet[47:32] == 16'h0001);
 
-  assign mem_req = (state == EXECUTE) & to_head & sched_access & ~stage_write;
+  // the memory request leaves a flop, since it fans out to all eight memories
+  assign mem_req = (state == EXECUTE) & memory_access;
   assign mem_write = is_write;
   assign mem_port = packet[43:41];
   assign mem_index = packet[40:33];
@@ -236,6 +238,7 @@ module fei_ring_head (
 
   always_ff @(posedge packet_clk) begin
     packet <= packet_next;
+    memory_access <= (packet_next[54:48] == 7'd0) & (packet_next[47:44] == 4'h1) & ~(packet_next[56] & ~packet_next[32]);
   end
 
   assign fwd_data = packet[63:56];

@@ -39,10 +39,10 @@ signoff_step tile_function signoff/fei_tile.toml --only lock,design,bench,mutant
 signoff_step top_function signoff/fei_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 step tile_flow make ci-flow NUM_THREADS="$threads"
-signoff_step tile_early signoff/fei_tile.toml --early build/fei_tile/4_place.odb --out build/signoff/ci_tile_early
+signoff_step tile_early signoff/fei_tile.toml --early build/fei_tile/place.odb --out build/signoff/ci_tile_early
 
 step top_synth make top-synth NUM_THREADS="$threads"
-signoff_step top_early signoff/fei_top.toml --early build/fei_top/1_synth.v --out build/signoff/ci_top_early
+signoff_step top_early signoff/fei_top.toml --early build/fei_top/synth.v --out build/signoff/ci_top_early
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"

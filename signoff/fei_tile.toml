@@ -24,3 +24,35 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [power]
 workload = "test=workload"
+
+# port budgets of the tile, derived from the top's in the specification
+[[timing.port]]
+name = ["gen_data*", "gen_valid", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["gen_ready", "pcs_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rst_in", "ring_fwd_in_*", "ring_ret_in_*", "sched_in_*", "req_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["rst_out", "ring_fwd_out_*", "ring_ret_out_*", "sched_out_*", "req_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -77,7 +77,7 @@ check -assert -mapped
 
 # the hardened tile takes no parameters in the netlist
 if {$top eq "fei_top"} {
-  setparam -unset RULES -unset SCAN_CHAINS t:fei_tile
+  yosys setparam -unset RULES -unset SCAN_CHAINS -unset s t:fei_tile
 }
 
 tee -q -o $reports/synth_stat.txt stat {*}$liberty_args -liberty $fakeram_lib
