@@ -68,3 +68,23 @@ given once the design is routed.
      -
      - 7,917
      - ``tile_outline.rst``
+   * - top-place-1
+     - fei_top
+     - placement
+     - -137.5
+     - -795.9
+     - -4.3
+     -
+     -
+     - 2,152
+     - ``top_place.rst``
+   * - top-place-2
+     - fei_top
+     - placement
+     - -16.2
+     - -25.1
+     - +2.2
+     -
+     -
+     - 2,153
+     - ``top_place.rst``

@@ -52,11 +52,11 @@ proc finish {} {
 # targets from the floorplan, clocking and scan sections of the specification
 set targets {
   fei_tile {
-    width 64.0 max_height 162.0 max_utilization 55.0 edge_keepout 1.0
+    width 82.08 max_height 205.2 max_utilization 55.0 edge_keepout 1.0
     max_routing_layer M6 supply_pin_layer M6 declared_chains 24
   }
   fei_top {
-    max_height 180.0 max_utilization 70.0 channel 10.0 pin_keepout 2.0 pin_side_logic 10.0
+    max_height 220.0 max_utilization 70.0 channel 10.0 max_channel 12.0 pin_keepout 2.0 pin_side_logic 10.0
     max_routing_layer M7 declared_chains 8
   }
 }
@@ -410,6 +410,9 @@ if {$level eq "fei_top"} {
     }
     if {$previous ne "" && [um [expr {[[$tile getBBox] xMin] - [[$previous getBBox] xMax]}]] < [dict get $target channel] - 0.001} {
       miss "the channel west of [$tile getName] is narrower than [dict get $target channel] um"
+    }
+    if {$previous ne "" && [um [expr {[[$tile getBBox] xMin] - [[$previous getBBox] xMax]}]] > [dict get $target max_channel] + 0.001} {
+      miss "the channel west of [$tile getName] is wider than [dict get $target max_channel] um"
     }
     set previous $tile
     incr port

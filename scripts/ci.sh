@@ -41,6 +41,7 @@ signoff_step top_function signoff/fei_top.toml --only lock,design,bench,mutants 
 step tile_flow make ci-flow NUM_THREADS="$threads"
 signoff_step tile_early signoff/fei_tile.toml --early build/fei_tile/place.odb --out build/signoff/ci_tile_early
 
+step tile_views make tile-views NUM_THREADS="$threads"
 step top_synth make top-synth NUM_THREADS="$threads"
 signoff_step top_early signoff/fei_top.toml --early build/fei_top/synth.v --out build/signoff/ci_top_early
 

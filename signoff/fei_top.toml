@@ -20,6 +20,14 @@ sdc = ["constraints/fei_top.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the hardened tile, with views written from its own database one corner a
+# session
+[[macro]]
+name = "fei_tile"
+lef = "build/fei_tile/views/fei_tile.lef"
+gds = "build/fei_tile/final.gds"
+lib = { slow = "build/fei_tile/views/fei_tile_ss.lib", typical = "build/fei_tile/views/fei_tile_tt.lib", fast = "build/fei_tile/views/fei_tile_ff.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
