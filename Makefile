@@ -49,7 +49,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-pdn tile-place
 .PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
-.PHONY: ci ci-flow check-tile check-top clean-tile clean-top tile-views
+.PHONY: ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
 
 # tile
 TILE := $(BUILD)/fei_tile
@@ -129,6 +129,11 @@ check-tile:
 
 check-top:
 	$(TCLSH) scripts/check_floorplan.tcl fei_top
+
+# share of flops behind clock gates, on the placed databases
+check-gating:
+	DB=$(TILE)/place.odb $(OPENROAD) -exit -no_splash scripts/gated_flops.tcl
+	DB=$(TOP)/place.odb $(OPENROAD) -exit -no_splash scripts/gated_flops.tcl
 
 ci-flow: tile-place
 	$(MAKE) --no-print-directory check-tile

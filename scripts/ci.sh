@@ -1,50 +1,72 @@
 #!/usr/bin/env bash
-# the checks of every landing; each step's log is kept under build/ci
+# the checks of every landing, in three lanes that run side by side; each
+# step's log is kept under build/ci
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-threads="${NUM_THREADS:-8}"
 logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
 
-passed=0
-failed=0
-failures=()
-
+# one step: its log, and a line in the lane's result file
 step() {
-    local name="$1"
-    shift
+    local lane="$1"
+    local name="$2"
+    shift 2
     local start=$SECONDS
     if "$@" >"$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
+        echo "passed $name $((SECONDS - start))" >>"$logs/$lane.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -n 30 "$logs/$name.log"
+        echo "failed $name $((SECONDS - start))" >>"$logs/$lane.result"
+        return 1
     fi
 }
 
 # signoff exits 0 on PASS, OPEN and PARTIAL, and 1 or 2 on FAIL and ERROR
-signoff_step() {
-    local name="$1"
-    shift
-    step "$name" signoff run "$@" -j "$threads"
+function_lane() {
+    local level="$1"
+    local cores="$2"
+    step "$level" "${level}_function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+        -j "$cores" --out "build/signoff/ci_${level}_function"
 }
 
-step model python3 -m pytest -q tests/test_model.py
+flow_lane() {
+    step flow model python3 -m pytest -q tests/test_model.py || return 1
+    step flow tile_flow make ci-flow NUM_THREADS=4 || return 1
+    step flow tile_early signoff run signoff/fei_tile.toml --early build/fei_tile/place.odb \
+        -j 4 --out build/signoff/ci_tile_early || return 1
+    step flow tile_views make tile-views NUM_THREADS=4 || return 1
+    step flow top_synth make top-synth NUM_THREADS=4 || return 1
+    step flow top_early signoff run signoff/fei_top.toml --early build/fei_top/synth.v \
+        -j 4 --out build/signoff/ci_top_early
+}
 
-signoff_step tile_function signoff/fei_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
-signoff_step top_function signoff/fei_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+function_lane fei_tile 5 &
+function_lane fei_top 5 &
+flow_lane &
+wait
 
-step tile_flow make ci-flow NUM_THREADS="$threads"
-signoff_step tile_early signoff/fei_tile.toml --early build/fei_tile/place.odb --out build/signoff/ci_tile_early
+passed=0
+failed=0
+for result in "$logs"/*.result; do
+    while read -r verdict name seconds; do
+        echo "ci: $name $verdict ($seconds s)"
+        if [ "$verdict" = passed ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            echo "ci: last lines of $logs/$name.log:"
+            tail -n 30 "$logs/$name.log"
+        fi
+    done <"$result"
+done
 
-step tile_views make tile-views NUM_THREADS="$threads"
-step top_synth make top-synth NUM_THREADS="$threads"
-signoff_step top_early signoff/fei_top.toml --early build/fei_top/synth.v --out build/signoff/ci_top_early
+# a lane that stopped early leaves its later steps unrun, which is a failure
+expected=8
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "ci: $((expected - passed - failed)) steps did not run"
+    failed=$((failed + expected - passed - failed))
+fi
 
-echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

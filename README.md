@@ -9,31 +9,34 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![placed tile](runs/img/fei_tile_place.png)
+![placed strip](runs/img/fei_top_place.png)
 
 ## Status
 
-Figures come from commit `COMMIT` (runs named in the table). The design is
-**not signed off**: it has been synthesized and placed at both levels; scan
-stitching, clock trees, routing, GDS and the whole `signoff` run are still
-open.
+The figures below come from commit `5db3211` and the runs named beside them
+(records in `runs/`). The design is **not signed off**. Both levels are
+synthesized and placed on their floorplans at 1.0 GHz, and the testbench
+passes at both levels. Scan stitching, clock trees, routing, GDS, power and
+the whole `signoff` run are open, and so are the items in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff --only bench`, workload |
-| Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload |
-| Tile size (planned) | 28,000 cells | 50,111 synthesized | `make tile-synth` |
-| Top's own size (planned) | 10,000 cells | 5,625 synthesized | `make top-synth` |
-| Placed setup slack at SS, tile | no worse than -50 ps (trial) | see runs | `make tile-place` |
-| Placed setup slack at SS, top | no worse than -50 ps (trial) | see runs | `make top-place` |
-| Static IR drop, tile / top share | 0.4% / 2.0% | not measured | first full pass |
-| Idle power | at most 18% of full load | not measured | first full pass |
-| Partial-load power | at most 30% of full load | not measured | first full pass |
-| Flops behind clock gates | at least 85% | not measured | first full pass |
-| Schedule memory enables | none idle, at most 2% full load | not measured | first full pass |
-| SLVT cells | at most 28% per level | not measured | first full pass |
-| Tile utilization | 52% | not measured | first full pass |
-| Top channels | at most 12 um | 10 um | `make top-floorplan` |
+| Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
+| Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
+| Tile size | planned 28,000 cells | 50,111 synthesized | `make tile-synth` (`runs/rules.rst`) |
+| Top's own size | planned 10,000 cells | 4,643 synthesized, 13,732 placed with port buffers | `make top-synth`, `make top-place` |
+| Placed setup slack at SS, tile | trial: no worse than -50 ps | +32.9 ps | `make tile-place` (`runs/tile_outline.rst`) |
+| Placed setup slack at SS, top | trial: no worse than -50 ps | -16.2 ps | `make top-place` (`runs/top_place.rst`) |
+| Setup and hold in both modes, SS and FF | no negative slack | not measured | needs routing |
+| Static IR drop, tile / top share | 0.4% / 2.0% | not measured | needs the grid run |
+| Idle power | at most 18% of full load | not measured | |
+| Partial-load power | at most 30% of full load | not measured | |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `scripts/gated_flops.tcl` on the placed databases |
+| Schedule memory enables | none idle, at most 2% at full load | not measured | |
+| SLVT cells | at most 28% per level | not measured | |
+| Tile utilization | 52% | 49.3% placed, before the tree | `make tile-place` |
+| Top channels | at most 12 um | 10.368 um | `make top-floorplan` |
+| Mutants caught (top draw) | 85% of 30, 70% of 20 control | 76.7%, 85% | `signoff --only mutants` |
 
 ## Layout of the repository
 
