@@ -733,6 +733,9 @@ module fei_tb;
   // idle run with idle blocks only and nothing armed
 
   task automatic run_idle();
+    // high half before any capture
+    for (int p = 0; p < PORTS; p++) rd(p + 1, 'h41);
+
     hold_data = 1;
     for (int p = 0; p < PORTS; p++) stim[p].idles(8 * 1000);
     drain();
@@ -777,7 +780,62 @@ module fei_tb;
     rd(7, 'h0001);
   endtask
 
-  // positions run with a terminate at every byte position of a word
+  // positions run with a terminate at every byte position of a word, received or made by a truncation
+
+  function automatic void shuffle(ref int values[$]);
+    int pick;
+    int swap;
+    for (int i = values.size() - 1; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = values[i];
+      values[i] = values[pick];
+      values[pick] = swap;
+    end
+  endfunction
+
+  // schedule restarted from START with the lists and rules queued in between
+  task automatic restart_schedule(int p);
+    ctrl_wait(p, 1, 1);
+    cycles(220);
+  endtask
+
+  // Truncations at 1 to 8 put the new terminate of a frame that starts in lane s at every
+  // position from lane s+1 on, and those at 57 to 64 cut the frame in its second word at
+  // every byte position. Each entry takes sixteen frames, two starting in each lane. A cut at 0
+  // is left out because its new fcs is 0 and shows no misplaced byte.
+  task automatic positions_cuts(int p);
+    int offsets[$];
+    int lanes[$];
+    offsets = '{1, 2, 3, 4, 5, 6, 7, 8, 57, 58, 59, 60, 61, 62, 63, 64};
+    ctrl(p, 1, 0);
+    rule(p, 0, 1, 3, 0);
+    rule(p, 1, 1, 4, 0, random_mask());
+    foreach (offsets[i]) sched(p, 100 + i, entry(1, i % 2, offsets[i], 16, i == offsets.size() - 1));
+    slot_list(p, 0, 100, 0);
+    sched(p, 99, entry(65535, 0, 0, 1, 1));
+    slot_list(p, 1, 99, 1);
+    restart_schedule(p);
+    foreach (offsets[i]) begin
+      lanes = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7};
+      shuffle(lanes);
+      foreach (lanes[k]) spaced_frame(p, $urandom_range(70, 100), 8, lanes[k]);
+    end
+    port_drain(p);
+  endtask
+
+  // Bad block types from both slots near the start of a frame of over 65536 bytes, so that a
+  // block position kept modulo 1024 words would come round again before the terminate.
+  task automatic positions_long(int p);
+    ctrl(p, 1, 0);
+    for (int s = 0; s < 2; s++) begin
+      rule(p, s, 1, 1, 8'($urandom_range(1, 255)));
+      sched(p, 120 + s, entry(1, s, $urandom_range(0, 120), 1, 1));
+      slot_list(p, s, 120 + s, 1);
+    end
+    restart_schedule(p);
+    spaced_frame(p, $urandom_range(65700, 66000), 8);
+    port_drain(p);
+  endtask
 
   task automatic run_positions();
     int order[$];
@@ -819,6 +877,27 @@ module fei_tb;
       end
       read_counters(p, READ_FCS, (p >= 4) ? 3 : 0);
     end
+    fork
+      positions_cuts(0);
+      positions_cuts(1);
+      positions_cuts(2);
+      positions_cuts(3);
+      positions_cuts(4);
+      positions_cuts(5);
+      positions_cuts(6);
+      positions_cuts(7);
+    join
+    fork
+      positions_long(0);
+      positions_long(1);
+      positions_long(2);
+      positions_long(3);
+      positions_long(4);
+      positions_long(5);
+      positions_long(6);
+      positions_long(7);
+    join
+    for (int p = 0; p < PORTS; p++) read_counters(p, READ_FCS | READ_UNDERRUN, 3);
   endtask
 
   // actions run with every action, combination and look-ahead case, one focus per port
@@ -1333,6 +1412,79 @@ module fei_tb;
     read_counters(p, READ_UNDERRUN, 3);
   endtask
 
+  // The schedule is enabled while a frame is offered in every word, so the first entry of each
+  // slot arrives in a cycle with an offer. Runts give that rate, each made of six data blocks
+  // and a terminate after a start in lane 7. Both rules do nothing, since the device underruns
+  // for a fetch time that the scoreboard does not model, and the counts are checked against
+  // the 100 cycles that the interface allows after SCHED_EN is set.
+  task automatic schedule_offers(int p);
+    ring_txn t;
+    longint offered_first;
+    longint offered_settled;
+    longint offered_last;
+    longint settle;
+    logic [31:0] start_count [3];
+    logic [31:0] end_count [3];
+    int addr [3];
+    addr[0] = counter_addr(CNT_UNDERRUN);
+    addr[1] = counter_addr(CNT_INJ);
+    addr[2] = counter_addr(CNT_INJ + 1);
+    ctrl(p, 1, 0);
+    rule(p, 0, 1, 5, 0);
+    rule(p, 1, 1, 6, 0);
+    for (int s = 0; s < 2; s++) begin
+      sched(p, 140 + s, entry(1, s, 0, 65535, 1));
+      slot_list(p, s, 140 + s, 1);
+    end
+    config_wait();
+    model[p].unchecked[CNT_UNDERRUN] = 1;
+    model[p].unchecked[CNT_INJ] = 1;
+    model[p].unchecked[CNT_INJ + 1] = 1;
+    for (int i = 0; i < 3; i++) read_wait(p + 1, addr[i], start_count[i], 0);
+
+    // runts back to back, with the schedule enabled once they flow
+    stim[p].fill_word();
+    stim[p].to_lane(7);
+    stim[p].push_block(start_block());
+    offered_first = model[p].offered_frames;
+    offered_settled = -1;
+    settle = NEVER;
+    t = null;
+    while (cycle < settle + 300) begin
+      if (stim[p].words.size() < 4) begin
+        stim[p].data_blocks(6);
+        stim[p].push_block(term_block($urandom_range(7), {$urandom, $urandom}));
+        stim[p].push_block(start_block());
+      end
+      if (t == null && model[p].offered_frames > offered_first + 20) begin
+        offered_first = model[p].offered_frames;
+        t = request(1, p + 1, 'h0000, 32'h3);
+      end
+      if (t != null && t.done && settle == NEVER) settle = t.answered + 100;
+      if (cycle >= settle && offered_settled < 0) offered_settled = model[p].offered_frames;
+      @(posedge core_clk);
+    end
+    offered_last = model[p].offered_frames;
+    stim[p].data_blocks(6);
+    stim[p].push_block(term_block(0, '0));
+    port_drain(p);
+
+    for (int i = 0; i < 3; i++) read_wait(p + 1, addr[i], end_count[i], 0);
+    $display("schedule: port %0d, %0d underruns and %0d and %0d selections for %0d frames offered, %0d of them after the first 100 cycles", p,
+             end_count[0] - start_count[0], end_count[1] - start_count[1], end_count[2] - start_count[2], offered_last - offered_first,
+             offered_last - offered_settled);
+    if (end_count[0] - start_count[0] > 2 * (offered_settled - offered_first)) begin
+      fail($sformatf("schedule: port %0d counted %0d underruns, %0d frames were offered in the 100 cycles after SCHED_EN was set",
+                     p, end_count[0] - start_count[0], offered_settled - offered_first));
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (end_count[1 + r] - start_count[1 + r] < offered_last - offered_settled) begin
+        fail($sformatf("schedule: port %0d selected %0d frames for rule %0d, %0d were offered later than 100 cycles after SCHED_EN was set",
+                       p, end_count[1 + r] - start_count[1 + r], r, offered_last - offered_settled));
+      end
+    end
+  endtask
+
   task automatic run_schedule();
     fork
       schedule_walk(0);
@@ -1343,6 +1495,16 @@ module fei_tb;
       schedule_starved(5);
       schedule_held(6);
       schedule_slots(7);
+    join
+    fork
+      schedule_offers(0);
+      schedule_offers(1);
+      schedule_offers(2);
+      schedule_offers(3);
+      schedule_offers(4);
+      schedule_offers(5);
+      schedule_offers(6);
+      schedule_offers(7);
     join
   endtask
 
@@ -1398,6 +1560,30 @@ module fei_tb;
     t.respond = 0;
     tx_queue.push_back(t);
   endfunction
+
+  // The release falls just after a core edge and before the next ring edge, so that the
+  // first request reaches the head as early as the two reset synchronizers allow.
+  task automatic ring_reset_alone();
+    ring_txn second;
+    realtime ring_edge;
+    ring_rst_n = 0;
+    drop_ring_traffic();
+    rd(0, 'h0000);
+    second = request(0, 1, 'h0000, '0);
+    repeat (4) @(posedge ring_clk);
+    ring_edge = $realtime;
+    while ($realtime < ring_edge + 1.3) @(posedge core_clk);
+    #0.05;
+    ring_rst_n = 1;
+    ring_release_cycle = cycle;
+    txn_wait(second);
+    if (!second.done) begin
+      tx_current = null;
+      tx_queue.delete();
+      outstanding.delete();
+    end
+    ring_wait();
+  endtask
 
   task automatic run_ring();
     int addr;
@@ -1485,6 +1671,13 @@ module fei_tb;
     rd(5, 'h40);
     rd(5, 'h41);
     read_counters(4, READ_ERRORS, 0);
+    ring_wait();
+
+    // ring resets alone at three phases of the two clocks
+    for (int k = 0; k < 3; k++) begin
+      ring_reset_alone();
+      cycles(37 * k);
+    end
   endtask
 
   // enable run with one port disabled in mid-frame and one between frames
@@ -1672,6 +1865,9 @@ module fei_tb;
     @(posedge core_clk);
     release_cycle = cycle;
     txn_wait(first);
+
+    // high half before any capture, then the other registers
+    for (int p = 0; p < PORTS; p++) rd(p + 1, 'h41);
     rd(0, 'h0001);
     rd(3, 'h10);
     rd(0, 'h1000 + 512*7 + 3);
