@@ -13,8 +13,9 @@ target is ASAP7 at 1.0 GHz at the SS corner.
 
 ## Status
 
-The figures below come from commit `5db3211` and the runs named beside them
-(records in `runs/`). The design is **not signed off**. Both levels are
+The figures below come from commit `30850fc`, whose CI run reproduced the
+placement and bench figures, and from the runs named beside them (records in
+`runs/`). The design is **not signed off**. Both levels are
 synthesized and placed on their floorplans at 1.0 GHz, and the testbench
 passes at both levels. Scan stitching, clock trees, routing, GDS, power and
 the whole `signoff` run are open, and so are the items in `signoff/pending`.
