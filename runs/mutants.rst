@@ -47,5 +47,13 @@ claim to catch these.
 Coverage of the RTL by all eleven runs (``signoff run --only coverage`` on
 commit ``a402f28``): 100% of lines and 98.8% of branches, against 90%.
 
-The tile's survivors (2, 16, 29, 105 and 109 change the ports; 13, 101 and 106
-are clock-gate and test enables) have no better test yet.
+Of the tile's eight survivors, three change the ports and the bench now
+catches them: an interval of 4,096 or more in slot 1 (2, ``+test=schedule``),
+a type byte of 0xFD taken as T7 (16, ``+test=input``) and a bad type aimed
+past a terminate's data bytes (29, ``+test=actions``). With them the tile's
+draw catches 28 of 30 (one hangs, one is proved equivalent) and 16 of 20 in
+control logic. The other five show nowhere at the top's ports: a gate's test
+enable held on (13, seen only by a scan capture), two gate enables held open
+(101 and 106, power only), a ring byte that the next tile ignores in reset and
+the head drops in its quiet window (105, visible only at a tile's own ports),
+and a control block in lane 0 of a frame already marked bad (109).

@@ -1111,7 +1111,16 @@ module fei_tb;
         blocks.push_front(term_block(3, {$urandom, $urandom}));
         blocks.push_front(data_block({$urandom, $urandom}));
       end
-      7: blocks.insert(at, {$urandom, 24'h0, 8'h2D, 2'b01});
+      7: begin
+        // every second one has type 0xFD in lane 1, one bit away from T7
+        if ($urandom_range(1)) begin
+          at = ((1 - lane) % 8 + 8) % 8;
+          if (at == 0) at = 8;
+          blocks.insert(at, {$urandom, 24'h0, 8'hFD, 2'b01});
+        end else begin
+          blocks.insert(at, {$urandom, 24'h0, 8'h2D, 2'b01});
+        end
+      end
       8: begin
         for (int i = blocks.size() - 2; i >= 2; i--) if ((lane + i) % 8 == 0) gap_block = i;
         gap = $urandom_range(5, 12);
@@ -1187,9 +1196,44 @@ module fei_tb;
     read_counters(p, READ_FCS, 3);
   endtask
 
+  // A bad block type past the data bytes of a terminate leaves the frame unchanged. The
+  // terminates fall in every lane, and where both slots hit one block, slot 0 has the offset
+  // past the data, so that its code would win.
+  task automatic actions_type_tail(int p);
+    int lengths[$];
+    int offsets [2];
+    int length;
+    ctrl(p, 1, 0);
+    rule(p, 0, 1, 1, 'h2E);
+    rule(p, 1, 1, 1, 'h3C);
+    for (int k = 0; k < 24; k++) begin
+      length = 64 + 8 * $urandom_range(0, 5) + (5 * k) % 8;
+      lengths.push_back(length);
+      case (k % 3)
+        0: offsets = '{length, length / 8 * 8 + 7};
+        1: offsets = '{length - 9, length};
+        default: offsets = '{length / 8 * 8 + 7, length - 1};
+      endcase
+      for (int s = 0; s < 2; s++) sched(p, 40 + 30*s + k, entry(1, s, offsets[s], 1, k == 23));
+    end
+    slot_list(p, 0, 40, 0);
+    slot_list(p, 1, 70, 0);
+    restart_schedule(p);
+    foreach (lengths[k]) begin
+      stim[p].fill_word();
+      stim[p].next_gap = 40;
+      stim[p].frame_ending_at(lengths[k], k % 8);
+    end
+    port_drain(p);
+    read_counters(p, READ_FCS, 3);
+  endtask
+
   task automatic run_actions();
     fork
-      actions_truncate(0);
+      begin
+        actions_truncate(0);
+        actions_type_tail(0);
+      end
       actions_combine(1, 0, 5);
       actions_single(2);
       actions_combine(3, 5, 5);
@@ -1375,6 +1419,31 @@ module fei_tb;
     read_counters(p, 0, 3);
   endtask
 
+  // Slot 1 selects frame 4097 of a run of runts, one offered in every word, and then none
+  // for the next 4097. Slot 0 waits on an entry that never needs a fetch, so nothing underruns.
+  task automatic schedule_interval(int p);
+    ctrl(p, 1, 0);
+    rule(p, 0, 1, 6, 0);
+    rule(p, 1, 1, 6, 0);
+    sched(p, 90, entry(65535, 0, 0, 1, 1));
+    sched(p, 91, entry(4097, 1, 0, 2, 1));
+    slot_list(p, 0, 90, 1);
+    slot_list(p, 1, 91, 1);
+    restart_schedule(p);
+    stim[p].fill_word();
+    stim[p].to_lane(7);
+    stim[p].push_block(start_block());
+    for (int k = 0; k < 4160; k++) begin
+      stim[p].data_blocks(6);
+      stim[p].push_block(term_block($urandom_range(7), {$urandom, $urandom}));
+      stim[p].push_block(start_block());
+    end
+    stim[p].data_blocks(6);
+    stim[p].push_block(term_block(0, '0));
+    port_drain(p);
+    read_counters(p, READ_UNDERRUN | READ_RUNT, 3);
+  endtask
+
   // intervals and repeats above 1, zero read as 1, and one flip rule selected by two slots
   task automatic schedule_slots(int p);
     rule(p, 0, 1, 1, 'h71);
@@ -1493,7 +1562,10 @@ module fei_tb;
       schedule_rewrite(3);
       schedule_underrun(4);
       schedule_starved(5);
-      schedule_held(6);
+      begin
+        schedule_held(6);
+        schedule_interval(6);
+      end
       schedule_slots(7);
     join
     fork

@@ -37,7 +37,7 @@ the whole `signoff` run are open, and so are the items in `signoff/pending`.
 | SLVT cells | at most 28% per level | not measured | |
 | Tile utilization | 52% | 49.3% placed, before the tree | `make tile-place` |
 | Top channels | at most 12 um | 10.368 um | `make top-floorplan` |
-| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 86.7%, 80% | `signoff --only mutants` (`runs/mutants.rst`) |
+| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 93.3%, 80% | `signoff --only mutants` (`runs/mutants.rst`) |
 | Mutants caught, top draw | 85% of 30, 70% of 20 control | 86.7%, 95% | `signoff --only mutants` (`runs/mutants.rst`) |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100%, 98.8% | `signoff --only coverage` |
 
