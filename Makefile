@@ -48,6 +48,7 @@ env = env LEVEL=$(1) IN=$(2) OUT=$(3) REPORTS_DIR=$(BUILD)/$(1)/reports
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-pdn tile-place
+.PHONY: tile-stitch tile-cts tile-route tile-final
 .PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
 .PHONY: ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
 
@@ -82,6 +83,22 @@ tile-place: tile-pdn
 	  $(call env,fei_tile,$(TILE)/pdn.odb,$(TILE)/place.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/place.tcl)
 	$(call stage,fei_tile,report,$(TILE)/reports/place.txt,$(TILE)/place.odb flow/fei_tile/report.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/place.odb,$(TILE)/reports/place.txt) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/report.tcl)
+
+tile-stitch: tile-place
+	$(call stage,fei_tile,stitch,$(TILE)/stitch.odb,$(TILE)/place.odb flow/scripts/scan_stitch.tcl $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/place.odb,$(TILE)/stitch.odb) $(OPENROAD_RUN) flow/scripts/scan_stitch.tcl)
+
+tile-cts: tile-stitch
+	$(call stage,fei_tile,cts,$(TILE)/cts.odb,$(TILE)/stitch.odb flow/fei_tile/cts.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/stitch.odb,$(TILE)/cts.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/cts.tcl)
+
+tile-route: tile-cts
+	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/fei_tile/route.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/route.tcl)
+
+tile-final: tile-route
+	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/route.odb flow/fei_tile/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/finish.tcl)
 
 # the tile's views for the top, one corner a session
 tile-views: tile-place

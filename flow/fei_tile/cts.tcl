@@ -1,0 +1,246 @@
+source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/config.tcl
+
+set sdc [flow_env SDC]
+set reports [flow_env REPORTS_DIR]
+
+# setup is repaired at SS and hold at FF
+set flow_corners {ss ff}
+read_platform $flow_corners
+read_checkpoint [flow_env IN]
+set_platform_dont_use
+set_platform_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan_en free
+# The functional SDC holds scan_en at 0, which hides the scan shift paths
+# from hold repair and stops the clock at every gate in shift. The flow lifts
+# the case and gives the port a zero budget, so the shift paths are repaired
+# at the functional clock, where their hold check is the same. scan_en only
+# changes at the shift rate, whose own SDC bounds its setup, so its setup at
+# the functional clock is left out.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+set ::clock_tree_built 0
+read_flow_constraints $sdc
+check_constraints
+
+# clock tree
+# LVT buffers like the flops. The root nets get no double-spacing rule,
+# because repair_timing stops with ODB-0445 on a tree built with one.
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# latency balancing trimmed
+# The tree builder's delay chains put the registers with fewer clock gates
+# in their path 60 to 90 ps (FF) and 80 to 120 ps (SS) after those behind
+# two gates. Each chain is shortened by the buffers that bring its registers
+# to the mean of the registers without a chain, averaged over the corners.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend sinks "[string map {\\ {}} [$inst getName]]/CLK"
+    } elseif {[regexp {^(ICG|BUF|INV)} $master] && [output_net $inst] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [output_net $inst]]
+    }
+  }
+  return $sinks
+}
+
+proc pin_latency {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] core_clk]
+}
+
+set latencies {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  dict set latencies [get_full_name $pin] $corners
+}
+set chains {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf* [$inst getName]]} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match delaybuf* [$driver getName]]} continue
+  set chain [list $inst]
+  while {1} {
+    set next ""
+    foreach iterm [[output_net [lindex $chain end]] getITerms] {
+      if {![$iterm isOutputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+  }
+  lappend chains $chain
+}
+
+set chained {}
+set chain_sinks {}
+foreach chain $chains {
+  set sinks [clock_sinks [output_net [lindex $chain end]]]
+  lappend chain_sinks $sinks
+  foreach sink $sinks {
+    dict set chained $sink 1
+  }
+}
+set targets {}
+dict for {pin corners} $latencies {
+  if {[dict exists $chained $pin]} continue
+  dict for {corner time} $corners {
+    dict lappend targets $corner $time
+  }
+}
+set targets [dict map {corner times} $targets {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+
+set removed 0
+foreach chain $chains sinks $chain_sinks {
+  set times {}
+  foreach sink $sinks {
+    if {[dict exists $latencies $sink]} {
+      dict for {corner time} [dict get $latencies $sink] {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  if {![dict size $times]} continue
+  set head [pin_latency "[[lindex $chain 0] getName]/A"]
+  set tail [pin_latency "[[lindex $chain end] getName]/Y"]
+  set buffers {}
+  dict for {corner values} $times {
+    set excess [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $targets $corner]}]
+    set step [expr {([dict get $tail $corner] - [dict get $head $corner]) / [llength $chain]}]
+    lappend buffers [expr {$excess / $step}]
+  }
+  set count [expr {round([tcl::mathop::+ {*}$buffers] / [llength $buffers])}]
+  set count [expr {max(0, min($count, [llength $chain]))}]
+  foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "clock tree: $removed of the balancing's delay buffers removed from [llength $chains] chains"
+estimate_parasitics -placement
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_flow_constraints $sdc
+estimate_parasitics -placement
+
+# setup at SS, hold at FF
+# Hold keeps 8 ps in hand for flat timing at the top, which reads hold
+# inside a block a few ps worse than the block alone. Every scan link is a
+# hold path, so the buffer allowance is raised above the default 20% of the
+# cells.
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal after the tree: $message"
+}
+
+global_connect
+check_supplies
+check_constraints
+write_checkpoint [flow_env OUT]
+
+# summary
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+set clock_buffer_count 0
+set hold_buffer_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffer_count
+  } elseif {[string match hold* [$inst getName]]} {
+    incr hold_buffer_count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# insertion delay at each register, midway between early and late
+set insertion {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  dict for {corner time} $corners {
+    dict lappend insertion $corner [sta::time_sta_ui $time]
+  }
+}
+
+set file [open $reports/cts.txt w]
+puts $file "fei_tile cts, estimated parasitics, propagated clocks"
+puts $file ""
+puts $file [format "%-32s %10d" "cells (without taps)" $cells]
+puts $file [format "%-32s %10d" "clock buffers" $clock_buffer_count]
+puts $file [format "%-32s %10d" "hold buffers" $hold_buffer_count]
+puts $file [format "%-32s %10.1f" "cell area with taps (um2)" $cell_area]
+puts $file [format "%-32s %10.1f" "utilization (%)" [expr {100 * $cell_area / $core_area}]]
+puts $file [format "%-32s %10.1f" "setup wns at SS (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+puts $file [format "%-32s %10.1f" "setup tns at SS (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
+puts $file [format "%-32s %10.1f" "hold wns at FF (ps)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+puts $file [format "%-32s %10.1f" "hold tns at FF (ps)" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ff] min]]]
+foreach corner $flow_corners {
+  set times [dict get $insertion $corner]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $file [format "%-32s %10s" "insertion at [string toupper $corner] (ps)" [format "%.1f to %.1f, mean %.1f" $low $high $mean]]
+  puts $file [format "%-32s %10.1f" "register skew at [string toupper $corner] (ps)" [expr {$high - $low}]]
+}
+close $file
+
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.hold.txt
+report_clock_skew -setup -digits 1 > $reports/cts.skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts.electrical.txt
+
+set file [open $reports/cts.txt]
+puts [read $file]
+close $file
