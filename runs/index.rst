@@ -88,3 +88,13 @@ given once the design is routed.
      -
      - 2,153
      - ``top_place.rst``
+   * - route-1
+     - fei_tile
+     - GDS
+     - +7.1
+     -
+     - -5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 9,127
+     - ``tile_route.rst``

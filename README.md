@@ -13,12 +13,15 @@ target is ASAP7 at 1.0 GHz at the SS corner.
 
 ## Status
 
-The figures below come from commit `30850fc`, whose CI run reproduced the
-placement and bench figures, and from the runs named beside them (records in
-`runs/`). The design is **not signed off**. Both levels are
+The figures below come from commit `3c77fe1`, whose CI run reproduced the
+bench, mutant and placement figures, and from the runs named beside them
+(records in `runs/`). The design is **not signed off**. Both levels are
 synthesized and placed on their floorplans at 1.0 GHz, and the testbench
-passes at both levels. Scan stitching, clock trees, routing, GDS, power and
-the whole `signoff` run are open, and so are the items in `signoff/pending`.
+passes at both levels. The tile has had a first pass through scan stitching,
+clock tree, routing and GDS, with 13 hold misses at FF (worst -5.6 ps) and
+slew on its scan-enable tree still open (`runs/tile_route.rst`). The top's
+tree and routing, power, IR, the whole `signoff` run and the row in
+`signoff/pending` are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +31,7 @@ the whole `signoff` run are open, and so are the items in `signoff/pending`.
 | Top's own size | planned 10,000 cells | 4,643 synthesized, 13,732 placed with port buffers | `make top-synth`, `make top-place` |
 | Placed setup slack at SS, tile | trial: no worse than -50 ps | +32.9 ps | `make tile-place` (`runs/tile_outline.rst`) |
 | Placed setup slack at SS, top | trial: no worse than -50 ps | -16.2 ps | `make top-place` (`runs/top_place.rst`) |
-| Setup and hold in both modes, SS and FF | no negative slack | not measured | needs routing |
+| Setup and hold in both modes, SS and FF | no negative slack | tile routed: hold -5.6 ps at FF (13 endpoints); top not routed | `signoff --only timing,layout` on the tile (`runs/tile_route.rst`) |
 | Static IR drop, tile / top share | 0.4% / 2.0% | not measured | needs the grid run |
 | Idle power | at most 18% of full load | not measured | |
 | Partial-load power | at most 30% of full load | not measured | |
@@ -73,5 +76,7 @@ at both levels, the tile flow through placement with the floorplan check,
 `signoff run --early` on the placed tile and on the top's netlist.
 
 Other targets: `make tile` and `make top` (through placement), `make
-tile-views` (the tile's LEF and Liberty for the top), `make check-tile` and
-`make check-top` (floorplan and scan targets).
+tile-final` (the tile through scan stitching, clock tree, routing, fill and
+GDS), `make tile-views` (the tile's LEF and Liberty for the top), `make
+check-tile` and `make check-top` (floorplan and scan targets) and `make
+check-gating` (share of flops behind clock gates).
