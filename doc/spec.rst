@@ -269,7 +269,10 @@ and the other side's synchronized pointer reads 0. A reset of either domain
 therefore stops both sides of both queues before any pointer moves, because a
 pointer crosses through two registers and the hold through none, and neither
 side starts again until both pointers are cleared. The head then discards
-bytes until the next start of packet in both directions.
+bytes until the next start of packet in both directions. Discarding to the
+next start alone would let a whole stale response through, so after either
+reset the head also sends nothing into the ring and drops every returning
+byte for 31 core cycles, longer than a packet takes to go round the ring.
 
 Disabling a port is done by the tile's port control. It keeps ``gen_ready``
 high until S1 has seen the open frame close, asks S1 to replace every later
