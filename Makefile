@@ -48,8 +48,9 @@ env = env LEVEL=$(1) IN=$(2) OUT=$(3) REPORTS_DIR=$(BUILD)/$(1)/reports
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-pdn tile-place
-.PHONY: tile-stitch tile-cts tile-route tile-final
+.PHONY: tile-stitch tile-cts tile-route tile-eco tile-final
 .PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
+.PHONY: top-stitch top-cts top-route top-eco top-final
 .PHONY: ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
 
 # tile
@@ -96,18 +97,22 @@ tile-route: tile-cts
 	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/fei_tile/route.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/route.tcl)
 
-tile-final: tile-route
-	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/route.odb flow/fei_tile/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/finish.tcl)
+tile-eco: tile-route
+	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
+
+tile-final: tile-eco
+	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/eco.odb flow/fei_tile/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/eco.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/finish.tcl)
 
 # the tile's views for the top, one corner a session
-tile-views: tile-place
-	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE)/place.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/place.odb,) CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+tile-views: tile-final
+	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
 
 # top, with the tile as a hardened macro
 TOP := $(BUILD)/fei_top
@@ -140,6 +145,26 @@ top-place: top-pdn
 	$(call stage,fei_top,place,$(TOP)/place.odb,$(TOP)/pdn.odb flow/fei_top/place.tcl $(wildcard flow/fei_top/report.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/pdn.odb,$(TOP)/place.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/place.tcl)
 
+top-stitch: top-place
+	$(call stage,fei_top,stitch,$(TOP)/stitch.odb,$(TOP)/place.odb flow/scripts/scan_stitch.tcl $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/place.odb,$(TOP)/stitch.odb) $(OPENROAD_RUN) flow/scripts/scan_stitch.tcl)
+
+top-cts: top-stitch
+	$(call stage,fei_top,cts,$(TOP)/cts.odb,$(TOP)/stitch.odb flow/fei_top/cts.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/stitch.odb,$(TOP)/cts.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/cts.tcl)
+
+top-route: top-cts
+	$(call stage,fei_top,route,$(TOP)/route.odb,$(TOP)/cts.odb flow/scripts/route.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/cts.odb,$(TOP)/route.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
+
+top-eco: top-route
+	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/route.odb,$(TOP)/eco.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
+
+top-final: top-eco
+	$(call stage,fei_top,final,$(TOP)/final.odb,$(TOP)/eco.odb flow/scripts/finish.tcl constraints/fei_top.func.sdc $(TILE)/final.gds $(TOP_SHARED),\
+	  $(call env,fei_top,$(TOP)/eco.odb,$(TOP)/final.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/finish.tcl)
+
 # floorplan and scan checks
 check-tile:
 	$(TCLSH) scripts/check_floorplan.tcl fei_tile
@@ -164,3 +189,6 @@ clean-tile:
 
 clean-top:
 	rm -rf $(TOP)/*
+
+# simulation and measurement targets
+include $(sort $(wildcard mk/*.mk))

@@ -290,10 +290,32 @@ Clock gating
 Every clock gate is the kit's ICG cell behind the wrapper ``fei_clock_gate``,
 whose test enable is ``scan_en``. Every gate enable includes the synchronous
 reset, and the gates of registers that the ring writes include the ring
-access, so no register misses a reset or a write. S0 is gated by the accepted
-word. S1 to S9 are gated by the word's valid bit, and the lane data registers
-also by their lane's idle flag. Rule slots, counters and registers are gated
-by their own enables. The target is 85% of flops behind a gate.
+access, so no register misses a reset or a write. Rule slots, counters and
+registers are gated by their own enables. The target is 85% of flops behind a
+gate.
+
+S0 is gated by the accepted word. A word is quiet when all eight of its blocks
+are idle blocks, no frame is open and no bad control code waits for lane 0. A
+quiet word changes no frame state, is not counted and leaves the tile as eight
+idle blocks. S1 decides this from the S0 register and the frame state, not from
+the input pins, because the 500 ps input budget leaves too little time for a
+528-bit compare ahead of a gate enable.
+
+Every stage from S1 to S8 carries a live flag beside its valid bit, both on the
+ungated branch. The live flag is the valid bit cleared for a quiet word. The
+decoder's frame state and change plan, the plan and lane registers of S2 to S8
+and the CRC stages, loop and corrections are gated by the live flag, and the
+lane registers also by their lane's idle flag. A quiet word therefore clocks
+none of them, and the CRC engine sees it as a bubble. The registers keep the
+last live word's values, which nothing reads for a quiet word. The look-ahead
+at S8 still takes a quiet word as the next valid word, with its live flag
+standing for the answer of no cut and no flip.
+
+Each lane of the S9 output register has its own gate and a flag that records
+whether the lane holds the idle block. A valid word clocks the lane unless the
+lane already holds the idle block and the word leaves it idle, so the pins see
+exactly the word they would otherwise get. In the idle workload only S0, the
+valid and live flags and the ungated control are clocked.
 
 Scan
 ~~~~
@@ -323,20 +345,19 @@ Tile
 ~~~~
 
 The plan's outline of 64 x 160 um came from an estimate of 28,000 cells. The
-first synthesis at two rules gave 65,408 cells and 8,640 um2 of cell area,
-which the scan flops raise to about 9,400 um2. With 5% for the tree and hold
-buffers this is 9,870 um2, which at 52% utilization needs 18,980 um2. The
-data path then shrank to 50,111 cells, and the placed tile holds 7,917 um2 of
-cells with its port buffers. With the taps and 5% for the tree and hold
-buffers, 52% needs a core of about 16,200 um2, so the trial outline is
-82.08 x 205.2 um (1:2.5, the width on the 0.432 um column grid and the height
-on the 0.27 um row grid). The outline is fixed at RTL freeze from the measured
-cell area.
+first synthesis at two rules gave 65,408 cells, and the data path then shrank
+to 50,111 cells, which the first routed tile (82.08 x 205.2 um) holds in
+9,127 um2 of cells with its taps, port, repair, clock and hold buffers. At
+52% utilization of the core, which lies 1.08 um inside the outline on every
+side, that area needs a core of 17,550 um2. A 1:2.5 outline of
+85.104 x 212.76 um (the width on the 0.432 um column grid, the height on the
+0.27 um row grid) has a core of 82.944 x 210.6 um, or 17,468 um2, which the
+same cells fill to 52.2%. This outline is fixed at RTL freeze.
 
 The south edge carries ``gen_data`` in bit order with block 0 at the west end,
 then ``gen_valid``, ``gen_ready`` and the scan inputs. The north edge carries
 ``pcs_data`` in the same order, ``pcs_valid`` and the scan outputs. About 554
-pins on an 82 um edge give one pin per 0.30 um on each of M3 and M5, the two
+pins on an 85 um edge give one pin per 0.31 um on each of M3 and M5, the two
 vertical layers that the pins alternate on. The west edge carries the clock,
 the reset chain input, the forward ring input, the return ring output, the
 schedule bus input and the request output, and the east edge the matching

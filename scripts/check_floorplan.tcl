@@ -52,11 +52,11 @@ proc finish {} {
 # targets from the floorplan, clocking and scan sections of the specification
 set targets {
   fei_tile {
-    width 82.08 max_height 205.2 max_utilization 55.0 edge_keepout 1.0
+    width 85.104 max_height 212.76 max_utilization 55.0 edge_keepout 1.0
     max_routing_layer M6 supply_pin_layer M6 declared_chains 24
   }
   fei_top {
-    max_height 220.0 max_utilization 70.0 channel 10.0 max_channel 12.0 pin_keepout 2.0 pin_side_logic 10.0
+    max_height 230.0 max_utilization 70.0 channel 10.0 max_channel 12.0 pin_keepout 2.0 pin_side_logic 10.0
     max_routing_layer M7 declared_chains 8
   }
 }

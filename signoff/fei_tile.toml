@@ -2,6 +2,10 @@ include = "signoff/fei_tile.limits.toml"
 design = "designs/fei_tile.json"
 patience = 4
 
+# the power script runs the idle and partial-load workloads as variants
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/fei_tile/synth.v"
 odb = "build/fei_tile/final.odb"
@@ -23,7 +27,7 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=$workload"
 
 # port budgets of the tile, derived from the top's in the specification
 [[timing.port]]

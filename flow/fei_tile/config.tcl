@@ -1,5 +1,5 @@
 # floorplan
-set die_area {0 0 82.08 205.2}
+set die_area {0 0 85.104 212.76}
 set site asap7sc7p5t
 set tap_distance 25
 

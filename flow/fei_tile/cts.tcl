@@ -13,20 +13,6 @@ set_platform_rc
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# scan_en free
-# The functional SDC holds scan_en at 0, which hides the scan shift paths
-# from hold repair and stops the clock at every gate in shift. The flow lifts
-# the case and gives the port a zero budget, so the shift paths are repaired
-# at the functional clock, where their hold check is the same. scan_en only
-# changes at the shift rate, whose own SDC bounds its setup, so its setup at
-# the functional clock is left out.
-proc read_flow_constraints {sdc} {
-  read_constraints $sdc
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-}
-
 set ::clock_tree_built 0
 read_flow_constraints $sdc
 check_constraints
@@ -41,11 +27,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# latency balancing trimmed
-# The tree builder's delay chains put the registers with fewer clock gates
-# in their path 60 to 90 ps (FF) and 80 to 120 ps (SS) after those behind
-# two gates. Each chain is shortened by the buffers that bring its registers
-# to the mean of the registers without a chain, averaged over the corners.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -54,6 +35,35 @@ proc output_net {inst} {
   }
   return NULL
 }
+
+# small delay buffers
+# The tree builder's delay chains are made of its root buffer, a BUFx16f,
+# which toggles about a sixth of the idle clock power. Every buffer of a
+# chain but the last drives only the next one, so it becomes a BUFx2, whose
+# delay into such a load is about the same.
+set small_buffer [[ord::get_db] findMaster [cell_name BUFx2 L]]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match delaybuf* [[lindex $loads 0] getName]]} {
+    $inst swapMaster $small_buffer
+    incr resized
+  }
+}
+puts "clock tree: $resized delay buffers resized to [$small_buffer getName]"
+estimate_parasitics -placement
+
+# latency balancing trimmed
+# The tree builder's delay chains put the registers with fewer clock gates
+# in their path 60 to 90 ps (FF) and 80 to 120 ps (SS) after those behind
+# two gates. Each chain is shortened by the buffers that bring its registers
+# to the mean of the registers without a chain, averaged over the corners.
 
 proc clock_sinks {net} {
   set sinks {}
@@ -68,6 +78,10 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+proc pin_latency_ss {name} {
+  return [sta::time_sta_ui [dict get [pin_latency $name] ss]]
 }
 
 proc pin_latency {name} {
@@ -158,6 +172,44 @@ foreach chain $chains sinks $chain_sinks {
 }
 puts "clock tree: $removed of the balancing's delay buffers removed from [llength $chains] chains"
 estimate_parasitics -placement
+
+# port registers near the mean
+# Sign-off holds every register on a port path to within 50 ps of the mean
+# arrival. A port register clocked more than 35 ps early at SS gets a buffer
+# of its own in front of its clock pin, one at a time.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_en|scan_in)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_clock_pins {}
+foreach pin [concat [all_fanout -from $data_inputs -endpoints_only -flat] [all_fanin -to $data_outputs -startpoints_only -flat]] {
+  set inst [get_cells -of_objects $pin]
+  if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+    dict set port_clock_pins "[get_full_name $inst]/CLK" 1
+  }
+}
+set mean_ss [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] ss]]
+set delayed_pins 0
+foreach pin [dict keys $port_clock_pins] {
+  for {set step 0} {$step < 3} {incr step} {
+    if {[pin_latency_ss $pin] > $mean_ss - 35} break
+    set net [get_full_name [get_nets -of_objects [sta::find_pin $pin]]]
+    insert_buffer -net $net -load_pins [sta::find_pin $pin] -buffer_cell [cell_name BUFx2 L] \
+      -buffer_name port_clock_delay_$delayed_pins
+    estimate_parasitics -placement
+    incr delayed_pins
+  }
+}
+puts [format "clock tree: %d port registers, mean %.1f ps at SS, %d buffers before early ones" \
+  [dict size $port_clock_pins] $mean_ss $delayed_pins]
 detailed_placement
 
 # port budgets follow the tree

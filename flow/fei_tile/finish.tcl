@@ -92,12 +92,9 @@ file delete $stem.def $lyt
 
 # final timing, with scan_en free as in the earlier stages
 set ::clock_tree_built 1
-read_constraints $sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+read_flow_constraints $sdc
 check_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $flow_corners $stem.spef
 
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

@@ -39,7 +39,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # constants.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_tie_fanout -separation 2 $tie_low_cell/L
 repair_tie_fanout -separation 2 $tie_high_cell/H
 set_case_analysis 0 [get_ports scan_en]

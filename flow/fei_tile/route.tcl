@@ -14,19 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan_en free, as in the tree stage
 set ::clock_tree_built 1
-read_constraints $sdc
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+read_flow_constraints $sdc
 check_constraints
-
-proc worst_slack {corner side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-}
-
-proc total_slack {corner side} {
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
-}
 
 # global route, returning the total overflow
 # global_route stops on any overflow unless told to allow it, and prints
@@ -63,7 +52,9 @@ estimate_parasitics -global_routing
 set before_repair [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min]]
 
 # repair on global-route parasitics
-repair_design
+# extracted slews read up to 20% above the estimates on the long scan_en
+# branches, so the slew limit keeps a margin
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -122,7 +113,7 @@ if {$violations} {
 write_checkpoint $output
 
 # summary on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $flow_corners [file rootname $output].spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

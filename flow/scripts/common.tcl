@@ -273,3 +273,76 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# extracted parasitics, annotated to each corner from one SPEF
+# extract_parasitics alone annotates only the first corner of a session with
+# several, and the fast corner then times its clock tree without wires
+proc read_extracted {corners spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef.partial
+  file rename -force $spef.partial $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# instance locations and masters, to find what an ECO changed
+proc instance_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+# wires of every signal net on an instance that is new, moved or resized
+proc destroy_changed_wires {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getOrigin] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+# constraints of the flow stages after the tree
+# The functional SDC holds scan_en at 0, which hides the scan shift paths
+# from hold repair and stops the clock at every gate in shift. The flow lifts
+# the case and gives the port a zero budget, so the shift paths are repaired
+# at the functional clock, where their hold check is the same. scan_en only
+# changes at the shift rate, whose own SDC bounds its setup, so its setup at
+# the functional clock is left out.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc worst_slack {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc total_slack {corner side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+}
+
+# pins over their slew limit at any loaded corner
+proc slew_violations {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::redirectStringEnd]
+  return [regexp -all -line {\(VIOLATED\)\s*$} $log]
+}

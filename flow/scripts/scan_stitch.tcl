@@ -13,19 +13,28 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_limit 400
 
 # declared chains, in port-bit order
+# At the top, most scan ports belong to the tiles and already reach a tile's
+# pin through a port buffer. The level's own chains are the scan inputs that
+# drive nothing yet.
 set scan_inputs {}
 set scan_outputs {}
+set macro_chains 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set input [$block findBTerm "scan_in\[$index\]"]
   set output [$block findBTerm "scan_out\[$index\]"]
   if {$output eq "NULL"} {
     stage_fail "scan_in\[$index\] has no scan_out\[$index\]"
   }
-  lappend scan_inputs [$block findBTerm "scan_in\[$index\]"]
+  if {[$input getNet] ne "NULL" && [llength [[$input getNet] getITerms]]} {
+    incr macro_chains
+    continue
+  }
+  lappend scan_inputs $input
   lappend scan_outputs $output
 }
 set chain_count [llength $scan_inputs]
 if {!$chain_count} {
-  stage_fail "$level declares no scan chains"
+  stage_fail "$level declares no scan chains of its own"
 }
 
 # clock root of a net, through clock gates, buffers and inverters
@@ -92,42 +101,90 @@ foreach inst [$block getInsts] {
   }
   dict incr domains $root
   lassign [$inst getLocation] x y
-  lappend flops [list $inst $x $y]
+  lappend flops [list $inst $x $y $root [$clock_net getName]]
 }
-if {[dict size $domains] != 1} {
-  stage_fail "scan flops in [dict size $domains] clock domains ([dict keys $domains]), and this stitching keeps one domain"
+if {[dict size $domains] > $chain_count} {
+  stage_fail "scan flops in [dict size $domains] clock domains ([dict keys $domains]) and only $chain_count chains"
 }
 set flop_count [llength $flops]
 if {$flop_count > $chain_count * $chain_limit} {
   stage_fail "$flop_count scan flops do not fit $chain_count chains of $chain_limit"
 }
 
+# chains for each domain, in proportion to its flops, one at least
+set domain_chains {}
+set left $chain_count
+set domain_names [lsort [dict keys $domains]]
+foreach root $domain_names {
+  set share [expr {max(1, int(round(double($chain_count) * [dict get $domains $root] / $flop_count)))}]
+  dict set domain_chains $root $share
+}
+while {[tcl::mathop::+ {*}[dict values $domain_chains]] > $chain_count} {
+  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
+  dict incr domain_chains $largest -1
+}
+while {[tcl::mathop::+ {*}[dict values $domain_chains]] < $chain_count} {
+  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
+  dict incr domain_chains $largest
+}
+
 # chains by location
 # The scan pins are ordered west to east on the south and north edges, so
-# chain k takes the k-th strip from the west and runs from south to north,
+# each domain's chains take strips from the west and run from south to north,
 # serpentine along each row.
-set flops [lsort -integer -index 1 $flops]
 set chains {}
-set taken 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set size [expr {($flop_count - $taken) / ($chain_count - $chain)}]
-  set strip [lrange $flops $taken [expr {$taken + $size - 1}]]
-  incr taken $size
-  set rows {}
-  foreach flop $strip {
-    dict lappend rows [lindex $flop 2] $flop
-  }
-  set ordered {}
-  set row_index 0
-  foreach y [lsort -integer [dict keys $rows]] {
-    set row [lsort -integer -index 1 [dict get $rows $y]]
-    if {$row_index % 2} {
-      set row [lreverse $row]
+set chain_domains {}
+foreach root $domain_names {
+  set members {}
+  foreach flop $flops {
+    if {[lindex $flop 3] eq $root} {
+      lappend members $flop
     }
-    lappend ordered {*}$row
-    incr row_index
   }
-  lappend chains $ordered
+  set members [lsort -integer -index 1 $members]
+  set count [dict get $domain_chains $root]
+  set taken 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set size [expr {([llength $members] - $taken) / ($count - $chain)}]
+    set strip [lrange $members $taken [expr {$taken + $size - 1}]]
+    incr taken $size
+
+    # Flops behind one clock gate share a branch of the tree and clock within
+    # a few ps of each other, while neighbours on different gates can clock
+    # 50 ps apart, and every such link then needs hold buffers. So a chain
+    # visits the flops of each gate in turn, gates ordered south to north,
+    # and serpentine along the rows within each gate's group.
+    set groups {}
+    foreach flop $strip {
+      dict lappend groups [lindex $flop 4] $flop
+    }
+    set group_order {}
+    dict for {net group} $groups {
+      set sum 0
+      foreach flop $group {
+        incr sum [lindex $flop 2]
+      }
+      lappend group_order [list $net [expr {double($sum) / [llength $group]}]]
+    }
+    set ordered {}
+    set row_index 0
+    foreach entry [lsort -real -index 1 $group_order] {
+      set rows {}
+      foreach flop [dict get $groups [lindex $entry 0]] {
+        dict lappend rows [lindex $flop 2] $flop
+      }
+      foreach y [lsort -integer [dict keys $rows]] {
+        set row [lsort -integer -index 1 [dict get $rows $y]]
+        if {$row_index % 2} {
+          set row [lreverse $row]
+        }
+        lappend ordered {*}$row
+        incr row_index
+      }
+    }
+    lappend chains $ordered
+    lappend chain_domains $root
+  }
 }
 
 # output net of a flop, created where the flop's own output is unused
@@ -160,7 +217,7 @@ proc remove_if_unloaded {net} {
 
 # stitch
 set file [open $reports/scan_chains.txt w]
-puts $file [format "%-6s %6s  %-28s %s" chain flops first last]
+puts $file [format "%-6s %6s  %-10s %-28s %s" chain flops clock first last]
 set port_buffer_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -212,7 +269,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     -location $location -buffer_name scan_in_port_buffer_$chain
   incr port_buffer_count
 
-  puts $file [format "%-6d %6d  %-28s %s" $chain [llength $members] \
+  puts $file [format "%-6d %6d  %-10s %-28s %s" $chain [llength $members] [lindex $chain_domains $chain] \
     [string map {\\ {}} [[lindex $members 0 0] getName]] [string map {\\ {}} [$last_flop getName]]]
 }
 close $file
@@ -238,5 +295,5 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_supplies
 
-puts "scan stitch: $flop_count flops in $chain_count chains of at most $longest, clock [dict keys $domains], $port_buffer_count scan input buffers"
+puts "scan stitch: $flop_count flops in $chain_count chains of at most $longest, clocks $domain_chains, $macro_chains macro chains passed through, $port_buffer_count scan input buffers"
 write_checkpoint [flow_env OUT]

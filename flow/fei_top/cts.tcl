@@ -1,0 +1,274 @@
+source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/config.tcl
+
+set sdc [flow_env SDC]
+set reports [flow_env REPORTS_DIR]
+
+set flow_corners {ss ff}
+read_platform $flow_corners [level_macros fei_top $flow_corners]
+read_checkpoint [flow_env IN]
+set_platform_dont_use
+set_platform_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set ::clock_tree_built 0
+read_flow_constraints $sdc
+check_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set root_cell [cell_name BUFx16f L]
+set tree_cells [list [cell_name BUFx4 L] [cell_name BUFx8 L] [cell_name BUFx12 L]]
+
+# macros off the register tree
+# The tree builder would put the tiles and memories on one macro tree and
+# clock the memories before the registers, so the tiles get a tree of their
+# own and the memories hang on the register tree once it is built.
+set tile_pins {}
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fei_tile"} {
+    lappend tile_pins $iterm
+  } elseif {[string match fakeram* $master]} {
+    lappend memory_pins $iterm
+  }
+}
+if {[llength $tile_pins] != 8 || [llength $memory_pins] != 8} {
+  stage_fail "clock tree: found [llength $tile_pins] tile and [llength $memory_pins] memory clock pins, expected 8 of each"
+}
+foreach iterm [concat $tile_pins $memory_pins] {
+  $iterm disconnect
+}
+
+# register trees of both clocks
+repair_clock_inverters
+clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# tile tree
+# its root stands beside the clock pin in the south band, and the tree
+# builder balances the eight tile pins below it
+set pin_box [$clock_port getBBox]
+set tile_root [odb::dbInst_create $block [$db findMaster $root_cell] clock_tile_root]
+$tile_root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 1.0]}]
+$tile_root setPlacementStatus PLACED
+[$tile_root findITerm A] connect $clock_net
+set tile_net [odb::dbNet_create $block clock_tiles]
+$tile_net setSigType CLOCK
+[$tile_root findITerm Y] connect $tile_net
+foreach iterm $tile_pins {
+  $iterm connect $tile_net
+}
+clock_tree_synthesis -clk_nets clock_tiles -root_buf $root_cell -buf_list $tree_cells \
+  -repair_clock_nets -apply_ndr none
+
+# memories on the nearest leaf of the register tree
+proc leaf_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set vertex [lindex [[sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] vertices] 0]
+    if {![dict exists [::clock_arrival::at_vertex $vertex rise] core_clk]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set nets [$net getName] [$iterm getInst]
+      }
+    }
+  }
+  return $nets
+}
+set leaves [leaf_nets]
+foreach iterm $memory_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set box [[$iterm getInst] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaves {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stage_fail "clock tree: no register tree leaf for [[$iterm getInst] getName]"
+  }
+  set leaf [$block findNet $best]
+  $iterm connect $leaf
+  puts [format "clock tree: [[$iterm getInst] getName] on %s, %.1f um from its buffer" $best [expr {double($best_distance) / $dbu}]]
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# latencies
+# The tiles clock their own registers later than their pins by the tile's
+# insertion delay, which the view gives as the clock tree path of its clock
+# pin. The top's registers and memories must reach the same arrival.
+proc tile_insertion {corner} {
+  global tile_views_dir
+  set file [open $tile_views_dir/fei_tile_$corner.lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.e+-\]+)\"\\)" $text -> value]} {
+      stage_fail "clock tree: the tile view at $corner has no $type"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc pin_arrival {name corner} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
+}
+
+proc register_mean {corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend times [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc tile_mean {corner} {
+  set times {}
+  foreach port {0 1 2 3 4 5 6 7} {
+    lappend times [pin_arrival u_tile$port/core_clk $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc latency_gap {corner} {
+  return [expr {[tile_mean $corner] + [tile_insertion $corner] - [register_mean $corner]}]
+}
+
+# balance
+# The register tree is delayed by a chain of buffers at its root, beside the
+# clock pin, until its mean arrival at SS meets the tiles' registers. A
+# negative gap would delay the tile tree instead.
+set chain_cell [$db findMaster [cell_name BUFx2 L]]
+set chain_buffers 0
+set chain_start [list [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 3.0]}]]
+set gap [latency_gap ss]
+puts [format "clock tree: tile registers %.1f ps after the top's at SS before balancing" $gap]
+set delayed [expr {$gap > 0 ? "registers" : "tiles"}]
+while {abs($gap) > 8 && $chain_buffers < 80} {
+  # the chain grows at the port: the port net's loads other than the
+  # delayed side's root move to a new buffer's output
+  if {$delayed eq "registers"} {
+    set head_loads {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {
+        lappend head_loads $iterm
+      }
+    }
+  } else {
+    set head_loads [list [$tile_root findITerm A]]
+  }
+  set buffer [odb::dbInst_create $block $chain_cell clock_delay_$chain_buffers]
+  $buffer setLocation {*}$chain_start
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_delay_net_$chain_buffers]
+  $net setSigType CLOCK
+  foreach iterm $head_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  incr chain_buffers
+  estimate_parasitics -placement
+  set gap [latency_gap ss]
+  if {($delayed eq "registers" && $gap < -8) || ($delayed eq "tiles" && $gap > 8)} break
+}
+puts [format "clock tree: %d delay buffers before the %s, gap %.1f ps at SS, %.1f ps at FF" \
+  $chain_buffers $delayed $gap [latency_gap ff]]
+detailed_placement
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_flow_constraints $sdc
+estimate_parasitics -placement
+
+# setup at SS, hold at FF
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal after the tree: $message"
+}
+
+global_connect
+check_supplies
+check_macros
+check_constraints
+write_checkpoint [flow_env OUT]
+
+# summary
+estimate_parasitics -placement
+set cells 0
+set clock_buffers 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} continue
+  incr cells
+  if {[regexp {^(clkbuf|clock_)} [$inst getName]]} {
+    incr clock_buffers
+  } elseif {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+set file [open $reports/cts.txt w]
+puts $file "fei_top cts, estimated parasitics, propagated clocks"
+puts $file ""
+puts $file [format "%-40s %10d" "cells (without taps and macros)" $cells]
+puts $file [format "%-40s %10d" "clock buffers" $clock_buffers]
+puts $file [format "%-40s %10d" "hold buffers" $hold_buffers]
+puts $file [format "%-40s %10d" "delay buffers before the $delayed" $chain_buffers]
+puts $file [format "%-40s %10.1f" "setup wns at SS (ps)" [worst_slack ss max]]
+puts $file [format "%-40s %10.1f" "setup tns at SS (ps)" [total_slack ss max]]
+puts $file [format "%-40s %10.1f" "hold wns at FF (ps)" [worst_slack ff min]]
+puts $file [format "%-40s %10.1f" "hold tns at FF (ps)" [total_slack ff min]]
+foreach corner $flow_corners {
+  set tiles {}
+  foreach port {0 1 2 3 4 5 6 7} {
+    lappend tiles [pin_arrival u_tile$port/core_clk $corner]
+  }
+  set label [string toupper $corner]
+  puts $file [format "%-40s %s" "tile clock pins at $label (ps)" [format "%.1f to %.1f" [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]]
+  puts $file [format "%-40s %10.1f" "tile insertion from the view at $label (ps)" [tile_insertion $corner]]
+  puts $file [format "%-40s %10.1f" "top register mean at $label (ps)" [register_mean $corner]]
+  puts $file [format "%-40s %10.1f" "tile registers after the top's at $label (ps)" [latency_gap $corner]]
+  set memories {}
+  foreach iterm $memory_pins {
+    lappend memories [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+  }
+  puts $file [format "%-40s %s" "memory clock pins at $label (ps)" [format "%.1f to %.1f" [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]]
+}
+close $file
+
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts.electrical.txt
+
+set file [open $reports/cts.txt]
+puts [read $file]
+close $file

@@ -1,0 +1,95 @@
+source [file dirname [info script]]/common.tcl
+set level [flow_env LEVEL]
+source [file dirname [info script]]/../$level/config.tcl
+
+set sdc [flow_env SDC]
+set reports [flow_env REPORTS_DIR]
+set output [flow_env OUT]
+set stem [file rootname $output]
+
+set flow_corners {ss ff}
+read_platform $flow_corners [level_macros $level $flow_corners]
+read_checkpoint [flow_env IN]
+set_platform_dont_use
+set_platform_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set ::clock_tree_built 1
+read_flow_constraints $sdc
+check_constraints
+
+# timing on extracted parasitics
+# The route stage repairs on global-route estimates, which read hold a few ps
+# better and slews up to a fifth lower than the routed wires, so the last
+# misses are repaired here on the extracted wires of each corner.
+read_extracted $flow_corners $stem.before.spef
+set before [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations]]
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/eco.before.hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco.before.electrical.txt
+puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF, %d slew violations" {*}$before]
+
+# repair
+set snapshot [instance_snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {[worst_slack ss max] < 5} {
+  repair_timing -setup -setup_margin 5 -verbose
+}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  stage_fail "placement is not legal after the repair: $message"
+}
+global_connect
+
+# reroute what moved
+# The incremental global route only knows the nets that repair touched, so
+# the wires of every net on a new, moved or resized cell are taken off first
+# and the detailed router routes them again.
+set changed_nets [destroy_changed_wires $snapshot]
+global_route -end_incremental
+puts "eco: $changed_nets nets rerouted"
+
+utl::teeStringBegin
+set code [catch {detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$code} {
+  stage_fail "detailed routing failed: $message"
+}
+set violations ""
+foreach line [split $log "\n"] {
+  regexp {Number of violations = (\d+)} $line -> violations
+}
+if {$violations eq ""} {
+  stage_fail "detailed routing printed no violation count"
+}
+if {$violations} {
+  write_checkpoint $stem.drc.odb
+  stage_fail "detailed routing ends with $violations violations, see $reports/eco.drc.rpt"
+}
+check_supplies
+write_checkpoint $output
+
+# after
+read_extracted $flow_corners $stem.spef
+set after [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations]]
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.txt
+
+set file [open $reports/eco.txt w]
+puts $file "$level eco on extracted parasitics, propagated clocks, scan_en free"
+puts $file ""
+puts $file [format "%-32s %10s %10s" "" "before" "after"]
+foreach label {"setup wns at SS (ps)" "setup tns at SS (ps)" "hold wns at FF (ps)" "hold tns at FF (ps)"} first [lrange $before 0 3] second [lrange $after 0 3] {
+  puts $file [format "%-32s %10.1f %10.1f" $label $first $second]
+}
+puts $file [format "%-32s %10d %10d" "slew violations" [lindex $before 4] [lindex $after 4]]
+puts $file [format "%-32s %10d" "nets rerouted" $changed_nets]
+puts $file [format "%-32s %10d" "detailed route violations" $violations]
+close $file
+
+set file [open $reports/eco.txt]
+puts [read $file]
+close $file
