@@ -298,8 +298,11 @@ S0 is gated by the accepted word. A word is quiet when all eight of its blocks
 are idle blocks, no frame is open and no bad control code waits for lane 0. A
 quiet word changes no frame state, is not counted and leaves the tile as eight
 idle blocks. S1 decides this from the S0 register and the frame state, not from
-the input pins, because the 500 ps input budget leaves too little time for a
-528-bit compare ahead of a gate enable.
+the input pins. In the first routed tile a gate's clock pin sees the edge at
+about 370 ps, against the 577 ps mean arrival at the registers from which the
+500 ps input budget counts, so an enable taken from ``gen_data`` would have
+under 200 ps after the gate's setup time for the input buffer and the idle
+compare.
 
 Every stage from S1 to S8 carries a live flag beside its valid bit, both on the
 ungated branch. The live flag is the valid bit cleared for a quiet word. The

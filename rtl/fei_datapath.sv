@@ -49,6 +49,7 @@ module fei_datapath #(
 
   // S1
   logic         s1_valid;
+  logic         s1_live;
   logic [527:0] s1_raw;
   logic [511:0] s1_lane_data;
   logic [7:0]   s1_lane_open;
@@ -93,6 +94,7 @@ module fei_datapath #(
 
   // S2 to S7
   logic [7:2]            stage_valid;
+  logic [7:2]            stage_live;
   logic [527:0]          stage_lanes [2:7];
   logic [7:0]            stage_idle [2:7];
   logic [LATE_BITS-1:0]  stage_late [2:7];
@@ -115,10 +117,11 @@ module fei_datapath #(
 
   // S8 and S9
   logic         s8_valid;
+  logic         s8_live;
   logic [527:0] s8_lanes;
   logic [7:0]   s8_idle;
-  logic         s9_clk;
   logic [5:0]   ahead_valid;
+  logic [5:0]   ahead_live;
   logic [5:0]   ahead_cut;
   logic [5:0]   ahead_flip;
   logic [11:0]  ahead_tail;
@@ -192,6 +195,7 @@ module fei_datapath #(
     .ev_runts(ev_runts),
     .ev_gap(ev_gap),
     .s1_valid(s1_valid),
+    .s1_live(s1_live),
     .s1_raw(s1_raw),
     .s1_lane_data(s1_lane_data),
     .s1_lane_open(s1_lane_open),
@@ -236,12 +240,13 @@ module fei_datapath #(
   );
 
   // S2 to S7 crc engine
+  // a quiet word has no crc lane, start, check or cut, so the engine takes it as a bubble
   fei_crc u_crc (
     .clk(clk),
     .rst(rst),
     .clear(clear),
     .scan_en(scan_en),
-    .s1_valid(s1_valid),
+    .s1_valid(s1_live),
     .s1_lane_data(s1_lane_data),
     .s1_lane_open(s1_lane_open),
     .s1_lane_new(s1_lane_new),
@@ -268,6 +273,7 @@ module fei_datapath #(
     .clear(clear),
     .scan_en(scan_en),
     .s1_valid(s1_valid),
+    .s1_live(s1_live),
     .s1_raw(s1_raw),
     .s1_lane_data(s1_lane_data),
     .s1_idle(s1_idle),
@@ -297,6 +303,7 @@ module fei_datapath #(
     .s1_ahead_tail(s1_ahead_tail),
     .s1_ahead_mask(s1_ahead_mask),
     .s2_valid(stage_valid[2]),
+    .s2_live(stage_live[2]),
     .s2_lanes(stage_lanes[2]),
     .s2_idle(stage_idle[2]),
     .s2_open_cut(s2_open_cut),
@@ -327,10 +334,12 @@ module fei_datapath #(
       .clear(clear),
       .scan_en(scan_en),
       .in_valid(stage_valid[s-1]),
+      .in_live(stage_live[s-1]),
       .in_lanes(stage_lanes[s-1]),
       .in_idle(stage_idle[s-1]),
       .in_plan({stage_late[s-1], stage_ahead[s-1]}),
       .out_valid(stage_valid[s]),
+      .out_live(stage_live[s]),
       .out_lanes(stage_lanes[s]),
       .out_idle(stage_idle[s]),
       .out_plan({stage_late[s], stage_ahead[s]})
@@ -345,10 +354,12 @@ module fei_datapath #(
     .clear(clear),
     .scan_en(scan_en),
     .in_valid(stage_valid[6]),
+    .in_live(stage_live[6]),
     .in_lanes(stage_lanes[6]),
     .in_idle(stage_idle[6]),
     .in_plan(stage_late[6]),
     .out_valid(stage_valid[7]),
+    .out_live(stage_live[7]),
     .out_lanes(stage_lanes[7]),
     .out_idle(stage_idle[7]),
     .out_plan(stage_late[7])
@@ -356,6 +367,7 @@ module fei_datapath #(
 
   // look-ahead answers of the words in S1 to S6
   assign ahead_valid = {stage_valid[6:2], s1_valid};
+  assign ahead_live = {stage_live[6:2], s1_live};
   assign ahead_cut = {stage_ahead[6][35], stage_ahead[5][35], stage_ahead[4][35], stage_ahead[3][35], stage_ahead[2][35], s1_ahead_cut};
   assign ahead_flip = {stage_ahead[6][34], stage_ahead[5][34], stage_ahead[4][34], stage_ahead[3][34], stage_ahead[2][34], s1_ahead_flip};
   assign ahead_tail = {stage_ahead[6][33:32], stage_ahead[5][33:32], stage_ahead[4][33:32], stage_ahead[3][33:32], stage_ahead[2][33:32], s1_ahead_tail};
@@ -368,6 +380,7 @@ module fei_datapath #(
     .clear(clear),
     .scan_en(scan_en),
     .s7_valid(stage_valid[7]),
+    .s7_live(stage_live[7]),
     .s7_lanes(stage_lanes[7]),
     .s7_idle(stage_idle[7]),
     .s7_open_cut(stage_late[7][31]),
@@ -382,27 +395,47 @@ module fei_datapath #(
     .s7_fcs_open(s7_fcs_open),
     .s7_fcs_new(s7_fcs_new),
     .ahead_valid(ahead_valid),
+    .ahead_live(ahead_live),
     .ahead_cut(ahead_cut),
     .ahead_flip(ahead_flip),
     .ahead_tail(ahead_tail),
     .ahead_mask(ahead_mask),
     .s8_valid(s8_valid),
+    .s8_live(s8_live),
     .s8_lanes(s8_lanes),
     .s8_idle(s8_idle)
   );
 
-  // S9 output register rebuilds the idle lanes
-  fei_clock_gate u_s9_gate (
-    .clk(clk),
-    .enable(rst | s8_valid),
-    .test_enable(scan_en),
-    .gated_clk(s9_clk)
-  );
+  // S9 output register rebuilds the idle lanes and quiet words
+  // a lane that already holds the idle block is not clocked for another one
+  for (genvar b = 0; b < 8; b++) begin : g_out
+    logic        out_clk;
+    logic        leave_idle;
+    logic        idle_q;
+    logic [65:0] lane_q;
 
-  always_ff @(posedge s9_clk) begin
-    for (int b = 0; b < 8; b++) begin
-      out_data[66*b +: 66] <= s8_idle[b] ? IDLE_BLOCK : s8_lanes[66*b +: 66];
+    assign leave_idle = ~s8_live | s8_idle[b];
+
+    fei_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(rst | (s8_valid & ~(leave_idle & idle_q))),
+      .test_enable(scan_en),
+      .gated_clk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      if (rst) begin
+        idle_q <= 1'b0;
+      end else begin
+        idle_q <= leave_idle;
+      end
     end
+
+    always_ff @(posedge out_clk) begin
+      lane_q <= leave_idle ? IDLE_BLOCK : s8_lanes[66*b +: 66];
+    end
+
+    assign out_data[66*b +: 66] = lane_q;
   end
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module fei_decoder #(
   output logic [2:0]          ev_runts,
   output logic                ev_gap,
   output logic                s1_valid,
+  output logic                s1_live,
   output logic [527:0]        s1_raw,
   output logic [511:0]        s1_lane_data,
   output logic [7:0]          s1_lane_open,
@@ -125,6 +126,8 @@ module fei_decoder #(
   logic        word_block_error;
 
   // frame state
+  logic        quiet;
+  logic        word_live;
   logic        state_clk;
   logic        record_clk;
   logic        plan_clk;
@@ -680,10 +683,17 @@ module fei_decoder #(
     end
   end
 
+  // quiet word
+  // a word of idle blocks outside a frame, with no control code due in lane 0,
+  // changes no state and leaves as idles, so its per-word registers are not clocked
+  assign quiet = (&is_idle) & ~open_q & ~carry_q;
+  assign word_live = s0_valid & ~quiet;
+
   // frame state
+  // the fields that a quiet word would rewrite are unused until the next start reloads them
   fei_clock_gate u_state_gate (
     .clk(clk),
-    .enable(reset | s0_valid),
+    .enable(reset | word_live),
     .test_enable(scan_en),
     .gated_clk(state_clk)
   );
@@ -783,6 +793,7 @@ module fei_decoder #(
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
+      s1_live <= 1'b0;
       event_starts <= 8'h0;
       event_runts <= 8'h0;
       event_open_runt <= 1'b0;
@@ -794,6 +805,7 @@ module fei_decoder #(
       ev_gap <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
+      s1_live <= word_live;
       event_starts <= start_block & {8{s0_valid}};
       event_runts <= runt_block & {8{s0_valid}};
       event_open_runt <= s0_valid & open_runt;
@@ -856,7 +868,7 @@ module fei_decoder #(
   // change plan
   fei_clock_gate u_plan_gate (
     .clk(clk),
-    .enable(rst | s0_valid),
+    .enable(rst | word_live),
     .test_enable(scan_en),
     .gated_clk(plan_clk)
   );

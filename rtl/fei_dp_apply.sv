@@ -4,6 +4,7 @@ module fei_dp_apply (
   input  logic         clear,
   input  logic         scan_en,
   input  logic         s1_valid,
+  input  logic         s1_live,
   input  logic [527:0] s1_raw,
   input  logic [511:0] s1_lane_data,
   input  logic [7:0]   s1_idle,
@@ -33,6 +34,7 @@ module fei_dp_apply (
   input  logic [1:0]   s1_ahead_tail,
   input  logic [31:0]  s1_ahead_mask,
   output logic         s2_valid,
+  output logic         s2_live,
   output logic [527:0] s2_lanes,
   output logic [7:0]   s2_idle,
   output logic         s2_open_cut,
@@ -159,8 +161,10 @@ module fei_dp_apply (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       s2_valid <= 1'b0;
+      s2_live <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      s2_live <= s1_live;
     end
   end
 
@@ -170,7 +174,7 @@ module fei_dp_apply (
 
     fei_clock_gate u_lane_gate (
       .clk(clk),
-      .enable(rst | (s1_valid & ~leave_idle[b])),
+      .enable(rst | (s1_live & ~leave_idle[b])),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
@@ -184,7 +188,7 @@ module fei_dp_apply (
 
   fei_clock_gate u_plan_gate (
     .clk(clk),
-    .enable(rst | s1_valid),
+    .enable(rst | s1_live),
     .test_enable(scan_en),
     .gated_clk(plan_clk)
   );

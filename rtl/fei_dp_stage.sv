@@ -6,10 +6,12 @@ module fei_dp_stage #(
   input  logic                 clear,
   input  logic                 scan_en,
   input  logic                 in_valid,
+  input  logic                 in_live,
   input  logic [527:0]         in_lanes,
   input  logic [7:0]           in_idle,
   input  logic [PLAN_BITS-1:0] in_plan,
   output logic                 out_valid,
+  output logic                 out_live,
   output logic [527:0]         out_lanes,
   output logic [7:0]           out_idle,
   output logic [PLAN_BITS-1:0] out_plan
@@ -20,8 +22,10 @@ module fei_dp_stage #(
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       out_valid <= 1'b0;
+      out_live <= 1'b0;
     end else begin
       out_valid <= in_valid;
+      out_live <= in_live;
     end
   end
 
@@ -32,7 +36,7 @@ module fei_dp_stage #(
 
     fei_clock_gate u_lane_gate (
       .clk(clk),
-      .enable(rst | (in_valid & ~in_idle[b])),
+      .enable(rst | (in_live & ~in_idle[b])),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
@@ -46,7 +50,7 @@ module fei_dp_stage #(
 
   fei_clock_gate u_plan_gate (
     .clk(clk),
-    .enable(rst | in_valid),
+    .enable(rst | in_live),
     .test_enable(scan_en),
     .gated_clk(plan_clk)
   );

@@ -4,6 +4,7 @@ module fei_merge (
   input  logic         clear,
   input  logic         scan_en,
   input  logic         s7_valid,
+  input  logic         s7_live,
   input  logic [527:0] s7_lanes,
   input  logic [7:0]   s7_idle,
   input  logic         s7_open_cut,
@@ -18,11 +19,13 @@ module fei_merge (
   input  logic [31:0]  s7_fcs_open,
   input  logic [31:0]  s7_fcs_new,
   input  logic [5:0]   ahead_valid,
+  input  logic [5:0]   ahead_live,
   input  logic [5:0]   ahead_cut,
   input  logic [5:0]   ahead_flip,
   input  logic [11:0]  ahead_tail,
   input  logic [191:0] ahead_mask,
   output logic         s8_valid,
+  output logic         s8_live,
   output logic [527:0] s8_lanes,
   output logic [7:0]   s8_idle
 );
@@ -42,6 +45,7 @@ module fei_merge (
   logic         plan_clk;
 
   // the next word is in S1 to S6 when no more than five invalid cycles follow this one
+  // a quiet next word has stale plan registers, and its answer is no cut and no flip
   always_comb begin
     next_cut = 1'b0;
     next_flip = 1'b0;
@@ -49,8 +53,8 @@ module fei_merge (
     next_mask = 32'h0;
     for (int k = 0; k < 6; k++) begin
       if (ahead_valid[k]) begin
-        next_cut = ahead_cut[k];
-        next_flip = ahead_flip[k];
+        next_cut = ahead_cut[k] & ahead_live[k];
+        next_flip = ahead_flip[k] & ahead_live[k];
         next_tail = ahead_tail[2*k +: 2];
         next_mask = ahead_mask[32*k +: 32];
       end
@@ -113,7 +117,7 @@ module fei_merge (
   // fcs bytes that spill into lane 0 of the next word
   fei_clock_gate u_spill_gate (
     .clk(clk),
-    .enable(rst | (s7_valid & s7_late_cut)),
+    .enable(rst | (s7_live & s7_late_cut)),
     .test_enable(scan_en),
     .gated_clk(spill_clk)
   );
@@ -125,8 +129,10 @@ module fei_merge (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       s8_valid <= 1'b0;
+      s8_live <= 1'b0;
     end else begin
       s8_valid <= s7_valid;
+      s8_live <= s7_live;
     end
   end
 
@@ -136,7 +142,7 @@ module fei_merge (
 
     fei_clock_gate u_lane_gate (
       .clk(clk),
-      .enable(rst | (s7_valid & ~s7_idle[b])),
+      .enable(rst | (s7_live & ~s7_idle[b])),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
@@ -150,7 +156,7 @@ module fei_merge (
 
   fei_clock_gate u_plan_gate (
     .clk(clk),
-    .enable(rst | s7_valid),
+    .enable(rst | s7_live),
     .test_enable(scan_en),
     .gated_clk(plan_clk)
   );
