@@ -50,11 +50,30 @@ set_input_delay {*}$ring_outside -max 450 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # core reset, mode and scan ports
-set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
+# scan bits 197 to 199 are the chains of the head's ring-clock flops
+set ring_scan_inputs [get_ports {scan_in[197] scan_in[198] scan_in[199]}]
+set ring_scan_outputs [get_ports {scan_out[197] scan_out[198] scan_out[199]}]
+set core_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[lsearch -exact $ring_scan_inputs $port] < 0} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[lsearch -exact $ring_scan_outputs $port] < 0} {
+    lappend core_scan_outputs $port
+  }
+}
+set core_inputs [concat [get_ports {core_rst_n scan_en test_mode}] $core_scan_inputs]
 set_input_delay {*}$core_outside -max 450 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 450 $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 400 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # crossings between the clocks
 # the Gray pointers into their synchronizers, the ring queue words read behind
@@ -64,6 +83,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the same bound from the core side into the ring side
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# each reset pin also asserts the other domain's reset synchronizer at once;
+# its bound counts from the port, after its input delay and the mean clock
+# arrival that the input delay refers to, so it is two core periods
+set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# the same for the ring reset into the core side
+set_max_delay 2000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 # the synchronizers sample at any phase, so no hold check applies across the clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # likewise from the core side into the ring side

@@ -36,8 +36,27 @@ set_input_delay {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
-set core_inputs [get_ports {gen*_data[*] gen*_valid core_rst_n scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {pcs*_data[*] pcs*_valid gen*_ready scan_out[*]}]
+# scan bits 197 to 199 are the chains of the head's ring-clock flops
+set ring_scan_inputs [get_ports {scan_in[197] scan_in[198] scan_in[199]}]
+set ring_scan_outputs [get_ports {scan_out[197] scan_out[198] scan_out[199]}]
+set_input_delay {*}$ring_outside -max 5000 $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 5000 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
+set core_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[lsearch -exact $ring_scan_inputs $port] < 0} {
+    lappend core_scan_inputs $port
+  }
+}
+set core_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[lsearch -exact $ring_scan_outputs $port] < 0} {
+    lappend core_scan_outputs $port
+  }
+}
+set core_inputs [concat [get_ports {gen*_data[*] gen*_valid core_rst_n scan_en test_mode}] $core_scan_inputs]
+set core_outputs [concat [get_ports {pcs*_data[*] pcs*_valid gen*_ready}] $core_scan_outputs]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
@@ -49,6 +68,12 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the same bound from the core side into the ring side
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# each reset pin also asserts the other domain's reset synchronizer at once;
+# its bound counts from the port, after its 5 ns input delay and the mean
+# clock arrival that the input delay refers to
+set_max_delay 8000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
+# the same for the ring reset into the core side
+set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
 # the synchronizers sample at any phase, so no hold check applies across the clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # likewise from the core side into the ring side

@@ -2,6 +2,10 @@ include = "signoff/fei_top.limits.toml"
 design = "designs/fei_top.json"
 patience = 6
 
+# the power script runs the idle and partial-load workloads as variants
+[vars]
+workload = "workload"
+
 [files]
 synth = "build/fei_top/synth.v"
 odb = "build/fei_top/final.odb"
@@ -35,4 +39,4 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=$workload"

@@ -80,10 +80,6 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc pin_latency_ss {name} {
-  return [sta::time_sta_ui [dict get [pin_latency $name] ss]]
-}
-
 proc pin_latency {name} {
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
   return [dict get [::clock_arrival::at_vertex $vertex rise] core_clk]
@@ -175,41 +171,101 @@ estimate_parasitics -placement
 
 # port registers near the mean
 # Sign-off holds every register on a port path to within 50 ps of the mean
-# arrival. A port register clocked more than 35 ps early at SS gets a buffer
-# of its own in front of its clock pin, one at a time.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(scan_en|scan_in)} [get_full_name $port]]} {
-    lappend data_inputs $port
-  }
+# arrival. A port register clocked more than 42 ps early at SS gets buffers
+# of its own in front of its clock pin, about 12 ps each, to bring it within
+# 30 ps.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
-    lappend data_outputs $port
+
+proc registers_after {nets} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_before {nets} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set input_nets {}
+set output_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(core_clk|scan_)} [$bterm getName]]} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend input_nets [$bterm getNet]
+  } else {
+    lappend output_nets [$bterm getNet]
   }
 }
 set port_clock_pins {}
-foreach pin [concat [all_fanout -from $data_inputs -endpoints_only -flat] [all_fanin -to $data_outputs -startpoints_only -flat]] {
-  set inst [get_cells -of_objects $pin]
-  if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
-    dict set port_clock_pins "[get_full_name $inst]/CLK" 1
-  }
+foreach inst [concat [dict values [registers_after $input_nets]] [dict values [registers_before $output_nets]]] {
+  dict set port_clock_pins "[string map {\\ {}} [$inst getName]]/CLK" 1
 }
-set mean_ss [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] ss]]
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners ss]]
+}
+set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set delayed_pins 0
+set delay_buffers 0
 foreach pin [dict keys $port_clock_pins] {
-  for {set step 0} {$step < 3} {incr step} {
-    if {[pin_latency_ss $pin] > $mean_ss - 35} break
+  if {![dict exists $arrivals $pin]} continue
+  set early [expr {$mean_ss - [dict get $arrivals $pin]}]
+  if {$early < 42} continue
+  set count [expr {min(3, int(ceil(($early - 30) / 12.0)))}]
+  for {set step 0} {$step < $count} {incr step} {
     set net [get_full_name [get_nets -of_objects [sta::find_pin $pin]]]
     insert_buffer -net $net -load_pins [sta::find_pin $pin] -buffer_cell [cell_name BUFx2 L] \
-      -buffer_name port_clock_delay_$delayed_pins
-    estimate_parasitics -placement
-    incr delayed_pins
+      -buffer_name port_clock_delay_$delay_buffers
+    incr delay_buffers
   }
+  incr delayed_pins
 }
-puts [format "clock tree: %d port registers, mean %.1f ps at SS, %d buffers before early ones" \
-  [dict size $port_clock_pins] $mean_ss $delayed_pins]
+estimate_parasitics -placement
+puts [format "clock tree: %d port registers, mean %.1f ps at SS, %d buffers before %d early ones" \
+  [dict size $port_clock_pins] $mean_ss $delay_buffers $delayed_pins]
 detailed_placement
 
 # port budgets follow the tree

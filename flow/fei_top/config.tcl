@@ -19,6 +19,10 @@ set tap_distance 25
 set tap_halo_x 0.54
 set bare_row_tap_step 20.0
 
+# scan chains of the top's own flops: scan_in and scan_out bits 192 to 196
+# on core_clk, 197 to 199 on ring_clk
+set scan_chain_clocks {core_clk 5 ring_clk 3}
+
 # pins
 set west_pin_layer M4
 set west_pin_start 2.016

@@ -55,23 +55,89 @@ clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # tile tree
-# its root stands beside the clock pin in the south band, and the tree
-# builder balances the eight tile pins below it
+# The tile clock pins stand in a row just above the south band, one in each
+# channel, so the tree is a binary one of buffers in the band: a centre
+# buffer midway along the row, then halves, quarters and eighths, each branch
+# as long as its mirror, and a leaf beside each pin. The tree builder can't
+# be called a second time in a session (CTS-0065), so this is built here.
 set pin_box [$clock_port getBBox]
-set tile_root [odb::dbInst_create $block [$db findMaster $root_cell] clock_tile_root]
-$tile_root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 1.0]}]
-$tile_root setPlacementStatus PLACED
-[$tile_root findITerm A] connect $clock_net
-set tile_net [odb::dbNet_create $block clock_tiles]
-$tile_net setSigType CLOCK
-[$tile_root findITerm Y] connect $tile_net
+set band_y [expr {[[[[lindex $tile_pins 0] getInst] getBBox] yMin] - [dbu 3.0]}]
+set pin_x {}
 foreach iterm $tile_pins {
-  $iterm connect $tile_net
+  set box [$iterm getBBox]
+  lappend pin_x [list [$box xMin] $iterm]
 }
-clock_tree_synthesis -clk_nets clock_tiles -root_buf $root_cell -buf_list $tree_cells \
-  -repair_clock_nets -apply_ndr none
+set pin_x [lsort -integer -index 0 $pin_x]
+set tile_step [expr {([lindex $pin_x end 0] - [lindex $pin_x 0 0]) / 7.0}]
+set leaf_offset [dbu [expr {$channel_width / 2.0}]]
+
+set tile_buffers 0
+proc tile_clock_buffer {master x y input} {
+  global block tile_buffers
+  set inst [odb::dbInst_create $block $master clock_tile_$tile_buffers]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block clock_tile_net_$tile_buffers]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  incr tile_buffers
+  return $net
+}
+set trunk_master [$db findMaster $root_cell]
+set leaf_master [$db findMaster [cell_name BUFx8 L]]
+
+set root_net [tile_clock_buffer $trunk_master [$pin_box xMin] $band_y $clock_net]
+set centre_x [expr {([lindex $pin_x 0 0] + [lindex $pin_x end 0]) / 2.0}]
+set centre_net [tile_clock_buffer $trunk_master $centre_x $band_y $root_net]
+foreach side {-1 1} {
+  set repeater_net [tile_clock_buffer $trunk_master [expr {$centre_x + $side * $tile_step}] $band_y $centre_net]
+  set half_x [expr {$centre_x + $side * 2 * $tile_step}]
+  set half_net [tile_clock_buffer $trunk_master $half_x $band_y $repeater_net]
+  foreach quarter {-1 1} {
+    set quarter_x [expr {$half_x + $quarter * $tile_step}]
+    set quarter_net [tile_clock_buffer $trunk_master $quarter_x $band_y $half_net]
+    foreach eighth {-1 1} {
+      set leaf_x [expr {$quarter_x + $eighth * $tile_step / 2.0}]
+      set index [expr {int(round(($leaf_x - [lindex $pin_x 0 0]) / $tile_step))}]
+      set leaf_net [tile_clock_buffer $leaf_master [expr {$leaf_x - $leaf_offset}] $band_y $quarter_net]
+      [lindex $pin_x $index 1] connect $leaf_net
+    }
+  }
+}
+foreach iterm $tile_pins {
+  if {[$iterm getNet] eq "NULL"} {
+    stage_fail "clock tree: [[$iterm getInst] getName] got no leaf of the tile tree"
+  }
+}
+set tile_root [$block findInst clock_tile_0]
+detailed_placement
 
 # memories on the nearest leaf of the register tree
+# a clock buffer with no clock gate between it and the port
+proc ungated {inst} {
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 proc leaf_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -81,7 +147,7 @@ proc leaf_nets {} {
     set vertex [lindex [[sta::find_pin "[string map {\\ {}} [$inst getName]]/CLK"] vertices] 0]
     if {![dict exists [::clock_arrival::at_vertex $vertex rise] core_clk]} continue
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [ungated [$iterm getInst]]} {
         dict set nets [$net getName] [$iterm getInst]
       }
     }
@@ -125,15 +191,21 @@ proc tile_insertion {corner} {
   close $file
   set values {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.e+-\]+)\"\\)" $text -> value]} {
+    set at [string first "timing_type : $type;" $text]
+    if {$at >= 0} {
+      set at [string first "values(\"" $text $at]
+    }
+    if {$at < 0} {
       stage_fail "clock tree: the tile view at $corner has no $type"
     }
-    lappend values $value
+    set start [expr {$at + 8}]
+    lappend values [string range $text $start [expr {[string first "\"" $text $start] - 1}]]
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc pin_arrival {name corner} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
 }

@@ -119,6 +119,17 @@ foreach root $domain_names {
   set share [expr {max(1, int(round(double($chain_count) * [dict get $domains $root] / $flop_count)))}]
   dict set domain_chains $root $share
 }
+# a level with more than one clock names its split, which its constraints
+# follow
+if {[file exists [file dirname [info script]]/../$level/config.tcl]} {
+  source [file dirname [info script]]/../$level/config.tcl
+}
+if {[info exists scan_chain_clocks]} {
+  if {[lsort [dict keys $scan_chain_clocks]] ne $domain_names || [tcl::mathop::+ {*}[dict values $scan_chain_clocks]] != $chain_count} {
+    stage_fail "scan_chain_clocks $scan_chain_clocks does not match the clocks $domain_names and $chain_count chains"
+  }
+  set domain_chains $scan_chain_clocks
+}
 while {[tcl::mathop::+ {*}[dict values $domain_chains]] > $chain_count} {
   set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_chains] 0]
   dict incr domain_chains $largest -1
