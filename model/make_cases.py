@@ -17,6 +17,7 @@ FETCH_CYCLES = 64
 
 VALID = 1 << model.WORD_BITS
 IDLE = model.IDLE_BLOCK
+IDLE_WORD = [IDLE] * model.WORD_BLOCKS
 FLIP_MASK = 0x80402010
 CUT_MASK = 0x3C3C3C3C
 TYPE_CODE = 0x2D
@@ -95,6 +96,11 @@ class Stream:
 
     def align(self, lane):
         while self.lane != lane:
+            self.put(IDLE)
+
+    def idle_words(self, count):
+        self.pad()
+        for _ in range(count * model.WORD_BLOCKS):
             self.put(IDLE)
 
     def pause(self, cycles):
@@ -625,10 +631,70 @@ def case_schedule():
     return case
 
 
+def case_quiet_open():
+    case = Case("quiet_open", "words of idles inside frames, with flips and bad codes armed")
+    case.rule(0, model.ACTION_FLIP, mask=FLIP_MASK)
+    case.rule(1, model.ACTION_BAD_CODE, code=CONTROL_CODE)
+    s = case.stream
+    pick = [(0, 0, 0), (1, 1, 0)]
+
+    # each frame starts in lane 7, so the word of idles lies wholly inside it
+    # and is its first block error
+    s.frame(200, start=7, select=pick, inner={0: IDLE_WORD})
+    s.idle_words(2)
+    s.frame(150, start=7, good=False, select=pick, inner={8: IDLE_WORD})
+    s.idle_words(1)
+    s.frame(130, start=7, select=pick, inner={8: IDLE_WORD}, gaps={8: 3})
+    s.idle_words(2)
+    s.frame(120, start=7, select=pick, inner={0: IDLE_WORD + IDLE_WORD})
+    s.idle_words(1)
+    s.frame(71, end=7, select=pick, inner={1: IDLE_WORD})
+    s.idle_words(2)
+
+    # well formed frames between idle words still take both changes
+    s.frame(79, end=7, select=pick)
+    s.idle_words(2)
+    s.frame(96, start=3, select=pick)
+    s.idle_words(1)
+    case.auto_lists()
+    return case
+
+
+def case_quiet_code():
+    case = Case("quiet_code", "bad control codes due in lane 0 of a word of idles")
+    case.rule(0, model.ACTION_BAD_CODE, code=CONTROL_CODE)
+    case.rule(1, model.ACTION_CUT_GOOD)
+    s = case.stream
+    code = [(0, 0, 0)]
+
+    # terminates T7 in lane 7, each followed by a word of idles
+    s.frame(71, end=7, select=code)
+    s.idle_words(3)
+    s.frame(79, end=7, select=code)
+    s.pause(6)
+    s.idle_words(2)
+    s.frame(87, end=7, good=False, select=code)
+    s.idle_words(1)
+    s.frame(95, end=7, select=code, inner={4: IDLE_WORD})
+    s.idle_words(2)
+    s.frame(103, end=7)
+    s.idle_words(1)
+    s.frame(64, start=3, select=code)
+    s.idle_words(1)
+
+    # truncations before and after a word of idles inside the frame
+    s.frame(200, start=7, select=[(1, 1, 20)], inner={0: IDLE_WORD})
+    s.idle_words(1)
+    s.frame(200, start=7, select=[(1, 1, 20)], inner={8: IDLE_WORD})
+    s.idle_words(1)
+    case.auto_lists()
+    return case
+
+
 CASES = (case_actions, case_actions_code, case_truncate, case_combine_cut,
          case_combine_cut_flip, case_combine_cut_type, case_combine_mark, case_combine_flip,
          case_two_cuts, case_terminate, case_fcs_split, case_broken, case_late_error,
-         case_schedule)
+         case_schedule, case_quiet_open, case_quiet_code)
 
 
 def main():

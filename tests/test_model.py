@@ -224,3 +224,39 @@ def test_committed_cases_match_model():
                                             model.read_mem(base + "_in.mem"))
         assert words == model.read_mem(base + "_out.mem"), name
         assert counters == model.read_mem(base + "_cnt.mem"), name
+
+
+def case_words(name):
+    base = str(CASES / name)
+    lines = model.read_mem(base + "_in.mem")
+    words = [line & ((1 << model.WORD_BITS) - 1) for line in lines if line >> model.WORD_BITS & 1]
+    return words, model.read_mem(base + "_out.mem")
+
+
+def test_quiet_cases_keep_their_idle_words():
+    # words of idles that are the first block error of an open frame
+    words, _ = case_words("quiet_open")
+    first_errors = 0
+    state = None
+    for word in words:
+        kinds = [model.classify(block)[0] for block in model.split_word(word)]
+        if state == "clean" and kinds == ["idle"] * model.WORD_BLOCKS:
+            first_errors += 1
+        for kind in kinds:
+            if kind == "start":
+                state = "clean"
+            elif state and kind == "terminate":
+                state = None
+            elif state and kind != "data":
+                state = "bad"
+    assert first_errors >= 5
+
+    # bad control codes that land in block 0 of a word of idles
+    words, out = case_words("quiet_code")
+    landed = [sent for word, sent in zip(words, out)
+              if set(model.split_word(word)) == {model.IDLE_BLOCK} and sent != word]
+    assert len(landed) >= 3
+    for sent in landed:
+        blocks = model.split_word(sent)
+        assert blocks[0] == model.control_block((0x1E, 0, 0, 0, 0, 0, 0, 0))
+        assert set(blocks[1:]) == {model.IDLE_BLOCK}
