@@ -51,7 +51,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 .PHONY: tile-stitch tile-cts tile-route tile-eco tile-final
 .PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
 .PHONY: top-stitch top-cts top-route top-eco top-final
-.PHONY: ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
+.PHONY: signoff ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
 
 # tile
 TILE := $(BUILD)/fei_tile
@@ -183,6 +183,11 @@ ci-flow: tile-place
 # the test command of every landing
 ci:
 	bash scripts/ci.sh
+
+# every level from a clean checkout to GDS, with sign-off and the project's
+# own checks; hours, so outside CI
+signoff:
+	bash scripts/signoff_all.sh
 
 clean-tile:
 	rm -rf $(TILE)/*
