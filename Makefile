@@ -11,7 +11,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 COMMON := flow/scripts/common.tcl
 TIME := /usr/bin/time -f "%e s elapsed, %U s user, %M kB peak"
 
-export NUM_THREADS
+export NUM_THREADS BUILD
 export YOSYS_MAX_THREADS := $(NUM_THREADS)
 export QT_QPA_PLATFORM := offscreen
 
@@ -94,16 +94,16 @@ tile-cts: tile-stitch
 	  $(call env,fei_tile,$(TILE)/stitch.odb,$(TILE)/cts.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/cts.tcl)
 
 tile-route: tile-cts
-	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/fei_tile/route.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/route.tcl)
+	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/scripts/route.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 tile-eco: tile-route
 	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 tile-final: tile-eco
-	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/eco.odb flow/fei_tile/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/eco.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/finish.tcl)
+	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/eco.odb flow/scripts/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE)/eco.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/finish.tcl)
 
 # the tile's views for the top, one corner a session
 tile-views: tile-final

@@ -375,11 +375,11 @@ the west and east edges.
 Strip
 ~~~~~
 
-With the trial tile the strip is 837.2 x 219.2 um (3.8:1). The top region
-at the west end is about 100 um wide and holds the ring and reset ports, the
+With the frozen tile outline the strip is 861.408 x 226.8 um (3.8:1). The
+top region at the west end is about 100 um wide and holds the ring and reset ports, the
 head, the arbiter and the eight memories in three columns of three, three and
 two, 126 um tall and about 50 um wide with their pins facing the logic. The
-tiles stand at a pitch of 92.448 um, a multiple of the 0.432 um column grid so
+tiles stand at a pitch of 95.472 um, a multiple of the 0.432 um column grid so
 that every tile pin meets the top's tracks, which leaves channels of
 10.368 um. Bands of rows about 6 um high run along the
 south and north edges for the port buffers, and they are the only horizontal

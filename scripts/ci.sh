@@ -26,12 +26,13 @@ step() {
 function_lane() {
     local level="$1"
     local cores="$2"
-    step "$level" "${level}_function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+    step "$level" "${level}_function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
         -j "$cores" --out "build/signoff/ci_${level}_function"
 }
 
 flow_lane() {
     step flow model /usr/bin/python3 -m pytest -q tests/test_model.py || return 1
+    step flow reset_sim make reset-sim || return 1
     step flow tile_flow make ci-flow NUM_THREADS=4 || return 1
     step flow tile_early signoff run signoff/fei_tile.toml --early build/fei_tile/place.odb \
         -j 4 --out build/signoff/ci_tile_early || return 1
@@ -62,7 +63,7 @@ for result in "$logs"/*.result; do
 done
 
 # a lane that stopped early leaves its later steps unrun, which is a failure
-expected=8
+expected=9
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "ci: $((expected - passed - failed)) steps did not run"
     failed=$((failed + expected - passed - failed))

@@ -64,7 +64,8 @@ set fakeram_lef $platform_dir/lef/fakeram_256x64.lef
 set fakeram_lib $lib_dir/fakeram_256x64.lib
 
 # the tile's hardened views, once written
-set tile_views_dir build/fei_tile/views
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set tile_views_dir $build_dir/fei_tile/views
 
 # macros of each level as {lef {corner lib ...} ...}
 proc level_macros {level corners} {

@@ -72,7 +72,7 @@ foreach flavour $vt_flavours {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 if {$level eq "fei_top"} {
-  lappend gds_files build/fei_tile/final.gds
+  lappend gds_files $build_dir/fei_tile/final.gds
 }
 # the schedule memory is an abstract without a layout
 set allow_empty [expr {$level eq "fei_top" ? "fakeram.*" : ""}]
