@@ -40,3 +40,39 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [power]
 workload = "test=$workload"
+
+# crossings of the ring head between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_head.u_inbound.crossing[*].read_pointer.d_reg", "u_head.u_inbound.crossing[*].write_pointer.d_reg", "u_head.u_outbound.crossing[*].read_pointer.d_reg", "u_head.u_outbound.crossing[*].write_pointer.d_reg"]
+reason = "Gray-coded pointers of the two ring FIFOs, each bit through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_head.u_inbound.entries[*]_reg"]
+reason = "inbound FIFO words written on ring_clk, read on core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_head.u_outbound.entries[*]_reg"]
+reason = "outbound FIFO words written on core_clk, read on ring_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_at_core.first_stage", "u_ring_reset_at_core.second_stage"]
+reason = "the ring reset, released into the core domain through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_at_ring.first_stage", "u_core_reset_at_ring.second_stage"]
+reason = "the core reset, released into the ring domain through its own synchronizer"
+
+# a tile's own slot number is 0 or 1, so the two upper bits of the slot field
+# that it sends are tied low inside the tile and its view gives them as
+# constants, which read as unclocked outputs
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.req_out_slot"]
+reason = "bits 1 and 2 of each tile's own slot field are constant zero"

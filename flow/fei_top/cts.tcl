@@ -155,9 +155,15 @@ proc leaf_nets {} {
   return $nets
 }
 set leaves [leaf_nets]
+
+# Hung on the nearest leaf net itself, a memory sat up to 140 um from the
+# leaf buffer and was clocked up to 400 ps after the registers. Each memory
+# gets a buffer of the leaves' own size at its clock pin instead, fed from the
+# net that feeds the nearest leaf buffer, so it sits at a leaf's depth.
+set memory_buffers 0
 foreach iterm $memory_pins {
-  lassign [[$iterm getInst] getLocation] x y
-  set box [[$iterm getInst] getBBox]
+  set memory [$iterm getInst]
+  set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -166,17 +172,37 @@ foreach iterm $memory_pins {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $name
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    stage_fail "clock tree: no register tree leaf for [[$iterm getInst] getName]"
+    stage_fail "clock tree: no register tree leaf for [$memory getName]"
   }
-  set leaf [$block findNet $best]
-  $iterm connect $leaf
-  puts [format "clock tree: [[$iterm getInst] getName] on %s, %.1f um from its buffer" $best [expr {double($best_distance) / $dbu}]]
+  set parent [[$best findITerm A] getNet]
+
+  # beside the pin edge, outside the macro
+  set master [$best getMaster]
+  set macro_box [$memory getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - [dbu $memory_pin_keepout] - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + [dbu $memory_pin_keepout]}]
+  }
+  set name clock_[string map {. _} [$memory getName]]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr memory_buffers
+  puts [format "clock tree: %s on %s from %s, %.1f um from that leaf buffer" \
+    [$memory getName] [$master getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
