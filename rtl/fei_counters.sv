@@ -9,7 +9,7 @@ module fei_counters #(
   input  logic write_strobe,
   input  logic read_strobe,
   output logic [31:0] read_data,
-  input  logic [2:0] ev_starts,
+  input  logic [3:0] ev_starts,
   input  logic ev_block_error,
   input  logic [2:0] ev_runts,
   input  logic ev_gap,
@@ -21,7 +21,7 @@ module fei_counters #(
 
   localparam int COUNTERS = 8 + RULES;
   localparam int FRAMES_HIGH = 1;
-  localparam int EVENTS = 9 + 4 * RULES;
+  localparam int EVENTS = 10 + 4 * RULES;
 
   logic [3:0] step [COUNTERS];
   logic [COUNTERS-1:0] load;
@@ -39,7 +39,7 @@ module fei_counters #(
   logic [EVENTS-1:0] events_q;
   logic event_enable;
   logic event_clk;
-  logic [2:0] starts_q;
+  logic [3:0] starts_q;
   logic block_error_q;
   logic [2:0] runts_q;
   logic gap_q;
@@ -83,7 +83,7 @@ module fei_counters #(
   end
 
   // a write of the high half also drops the low half's increment
-  assign step[0] = load[FRAMES_HIGH] ? 4'd0 : {1'b0, starts_q};
+  assign step[0] = load[FRAMES_HIGH] ? 4'd0 : starts_q;
   assign step[1] = {3'd0, frames_carry};
   assign step[2] = {3'd0, fcs_error_q};
   assign step[3] = {3'd0, block_error_q};

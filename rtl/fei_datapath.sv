@@ -18,7 +18,7 @@ module fei_datapath #(
   input  logic [RULES*8-1:0]  sel_code,
   input  logic [RULES*14-1:0] sel_offset,
   output logic                offer,
-  output logic [2:0]          ev_starts,
+  output logic [3:0]          ev_starts,
   output logic                ev_block_error,
   output logic [2:0]          ev_runts,
   output logic                ev_gap,

@@ -22,7 +22,7 @@ module fei_decoder #(
   input  logic [RULES*8-1:0]  sel_code,
   input  logic [RULES*14-1:0] sel_offset,
   output logic                offer,
-  output logic [2:0]          ev_starts,
+  output logic [3:0]          ev_starts,
   output logic                ev_block_error,
   output logic [2:0]          ev_runts,
   output logic                ev_gap,
@@ -799,7 +799,7 @@ module fei_decoder #(
       event_open_runt <= 1'b0;
       event_block_error <= 1'b0;
       event_gap <= 1'b0;
-      ev_starts <= 3'd0;
+      ev_starts <= 4'd0;
       ev_block_error <= 1'b0;
       ev_runts <= 3'd0;
       ev_gap <= 1'b0;
@@ -811,7 +811,7 @@ module fei_decoder #(
       event_open_runt <= s0_valid & open_runt;
       event_block_error <= s0_valid & word_block_error;
       event_gap <= ~s0_valid & open_q & (gap_q == 3'd4);
-      ev_starts <= word_starts[3] ? 3'd7 : word_starts[2:0];
+      ev_starts <= word_starts;
       ev_block_error <= event_block_error;
       ev_runts <= word_runts;
       ev_gap <= event_gap;

@@ -89,7 +89,7 @@ module fei_tile #(
   logic [RULES*14-1:0] sel_offset;
 
   logic offer;
-  logic [2:0] ev_starts;
+  logic [3:0] ev_starts;
   logic ev_block_error;
   logic [2:0] ev_runts;
   logic ev_gap;

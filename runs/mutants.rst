@@ -2,58 +2,161 @@ Mutants and coverage
 ====================
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
-control logic for each level and runs the bench on each. The first run on the
-top caught 23 of 30 (76.7%, bar 85%) and 17 of 20 control mutants (85%, bar
-70%). The tile's draw caught 26 of 30 (86.7%) and 16 of 20 (80%).
+control logic at each level and runs the eleven runs of the bench on each. The
+tile's mutants are placed in tile 0 of the top, which the bench drives. The
+runs below are on commit ``753bc88``, whose RTL is that of ``3e46ef8``, with
+the bench's uncommitted changes: ``+ports=A,B`` of the partial run and the
+collision stimulus of ``+test=schedule`` given under coverage.
 
-The top's survivors were read one by one and a mutant applied by hand to a
-scratch copy of the RTL. Five change what the ports show, and the bench now
-catches each of them:
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bench at ``753bc88``
+     - With the collision stimulus
+     - Bar
+   * - ``fei_tile``
+     - all
+     - 30 of 30 (100%), 1 proved equivalent
+     - 30 of 30 (100%)
+     - 85%
+   * - ``fei_tile``
+     - control
+     - 18 of 20 (90%), 1 proved equivalent
+     - 18 of 20 (90%)
+     - 70%
+   * - ``fei_top``
+     - all
+     - 27 of 30 (90%), 1 proved equivalent
+     - 27 of 30 (90%)
+     - 85%
+   * - ``fei_top``
+     - control
+     - 20 of 20 (100%), 3 proved equivalent, 2 set aside
+     - 20 of 20 (100%)
+     - 70%
+
+A run takes 377 to 398 s for the tile and 1,334 to 1,344 s for the top on 4
+cores. The new stimulus changes no verdict, since it answers no drawn
+survivor.
+
+Survivors
+---------
+
+Each survivor was applied by hand to a scratch copy of the RTL, the tile's in
+all eight tiles, and all eleven runs pass on every copy. A second scratch build
+ran the original top and a copy holding the mutant side by side on the bench's
+stimulus and compared every output of the two at every edge of both clocks,
+and for the tile's mutants every port of tile 0 as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Now caught by
-   * - 0
-     - placement of a new FCS byte of a truncation in the start word
-     - ``+test=positions``: cuts at 1 to 8 and 57 to 64 from every lane
-   * - 14
-     - reset value of the captured high half of ``CNT_FRAMES``
-     - ``+test=idle`` and ``+test=resets``: ``0x0041`` read after reset
-   * - 27
-     - a slot's bad-type record kept live
-     - ``+test=positions``: frames of 65,700 bytes with bad types from both
-       slots
-   * - 108
-     - the head's quiet window after a reset ignored
-     - ``+test=ring``: ring resets released just after a core edge with
-       requests waiting
-   * - 111
-     - a slot's free test of its current entry stuck
-     - ``+test=schedule``: schedule enabled while runts are offered
+     - Outcome
+     - Caught by
+   * - tile 103, top 5
+     - ``s2_load`` of the CRC engine stuck at 1, so the loop register also
+       loads in a live word that holds no lane of a frame
+     - equivalent at the ports, since no output of the top or of tile 0
+       differs
+     - none needed
+   * - top 3
+     - ``fetch_valid`` of the fetch arbiter set by reset
+     - equivalent at the ports, since no output of the top differs
+     - none needed
+   * - tile 108
+     - ``ring_fwd_out_valid`` of tile 0 set by reset
+     - differs only at tile 0's own forward ring port, in 46 cycles of each
+       run (73 in ``resets`` and ``cases``), always with tile 1 in reset
+     - missed
+   * - top 24
+     - second stage of the synchronizer of ``core_rst_n`` on ``ring_clk``
+       clocked on the falling edge
+     - ``ring_in_ready`` rises up to one ``ring_clk`` cycle earlier after a
+       core reset, and no other output differs
+     - missed
 
-With these checks the top's draw catches 26 of 30 (86.7%) and 19 of 20
-control mutants (95%), and both levels meet the bars.
+Mutant 103 (5 at the top) adds loads of the CRC loop register, which is read only for the
+frame open at the start of a word. A frame's state is loaded at its start
+block, and every later live word up to its terminate either holds a data or
+terminate lane of that frame, so the loop loads in both designs, or holds none,
+which takes a word of idle, control, ordered set or error blocks and marks the
+frame bad. No check, cut or flip is made on a frame marked bad. The loop stays
+gated by the live flag as the specification requires (Monreale-FEI
+specification, Clock gating), so a quiet word still leaves it unclocked and the
+idle workload does not show the mutant either.
 
-The other five show nowhere at the ports. Three are clock-gate enables held
-open (4, 19 and 90), which only cost power. Mutant 24 clocks the second stage
-of a reset synchronizer on the other edge, which only costs metastability
-margin in a zero-delay simulation. Mutant 3 makes one extra fetch after reset,
-whose entry every slot drops because none is active then. The bench does not
-claim to catch these.
+Mutant 3 makes one extra fetch as the core reset ends, of entry 0 of port 0's
+memory, and enables that memory in every cycle of the reset. The entry reaches
+slot 0 of tile 0 a few cycles after the reset ends and is dropped, because no
+slot can be active then, with every rule unarmed and ``SCHED_EN`` at 0 after a
+core reset.
 
-Coverage of the RTL by all eleven runs (``signoff run --only coverage`` on
-commit ``a402f28``): 100% of lines and 98.8% of branches, against 90%.
+Mutant 108 sends a ring byte from tile 0 in every cycle of its reset and in the
+first cycle after it. Tile 1 leaves reset one cycle after tile 0, so it is in
+reset whenever the byte arrives, and the top's ports never show it. A check
+would have to watch the tile's own port, and the sign-off allows the bench no
+reference inside the design.
 
-Of the tile's eight survivors, three change the ports and the bench now
-catches them: an interval of 4,096 or more in slot 1 (2, ``+test=schedule``),
-a type byte of 0xFD taken as T7 (16, ``+test=input``) and a bad type aimed
-past a terminate's data bytes (29, ``+test=actions``). With them the tile's
-draw catches 28 of 30 (one hangs, one is proved equivalent) and 16 of 20 in
-control logic. The other five show nowhere at the top's ports: a gate's test
-enable held on (13, seen only by a scan capture), two gate enables held open
-(101 and 106, power only), a ring byte that the next tile ignores in reset and
-the head drops in its quiet window (105, visible only at a tile's own ports),
-and a control block in lane 0 of a frame already marked bad (109).
+Mutant 24 ends the ring side's copy of the core reset half a ring cycle early.
+The interface ties ``ring_in_ready`` only to both domains being out of reset
+(Monreale-FEI interface, Requests that meet), so the earlier rise is allowed.
+What is lost is half a cycle of settling time in the synchronizer, which a
+zero-delay simulation cannot show.
+
+Coverage
+--------
+
+``signoff run --only coverage`` over the eleven runs, with no exclusion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches, bench at ``753bc88``
+     - Branches, with the collision stimulus
+   * - ``fei_tile``
+     - 100% (936)
+     - 99.1% (337 of 340)
+     - 99.1% (337 of 340)
+   * - ``fei_top``
+     - 100% (1,144)
+     - 98.8% (423 of 428)
+     - 99.1% (424 of 428)
+
+The head's wait for a ring access to a schedule memory that a fetch uses in
+the same cycle (Monreale-FEI interface, Requests that meet) was never taken.
+``+test=schedule`` now has both slots of port 5 skip an entry of the absent
+rule 2 without pause, so that port's memory is fetched every few cycles, while
+the ring reads 48 halves of another of its entries. A scratch copy whose
+arbiter grants the ring access regardless of the fetch passes all eleven runs
+of the bench at ``753bc88`` and fails the schedule run with five reads of the
+wrong entry. The schedule run keeps its 11,960 cycles, and the eleven runs take
+25.9 s.
+
+At ``753bc88`` the top leaves four branches uncovered, and the tile the first
+three:
+
+* ``fei_decoder``, the limit of ``ev_starts`` at 7, taken only by a word of
+  eight start blocks. Such a word added 7 to ``CNT_FRAMES`` where the
+  interface gives 8 (Monreale-FEI interface, Counted events). The decoder now
+  passes a four-bit count to the counters, so the branch is gone. Every port of
+  ``+test=input`` ends on a word of seven start blocks and a frame of 64 to 120
+  bytes whose start block fills lane 7, and ``CNT_FRAMES`` must read exactly 8
+  more after it than before. A copy of the RTL with the saturating count fails
+  the run on all eight ports with a rise of 7. The bench passes at both levels
+  with the four-bit count. Coverage, mutants and the gate-level simulation were
+  not run again with it.
+* ``fei_ring_node``, a forward or a return byte without a start while no packet
+  is in progress (two branches). The head sends only whole packets and nothing
+  for 31 cycles after either reset, and a tile in reset drops what reaches it,
+  so no such byte reaches a running tile from the top's ports.
+* ``fei_reset_sync``, the ``test_mode`` bypass. The bench runs only the
+  functional mode, in which ``test_mode`` is 0.
+
+The design and bench checks were run on the top with the changed bench and
+pass. The gate-level simulation was not run with it at either level.

@@ -744,36 +744,46 @@ module fei_tb;
     rd(1, 'h0001);
   endtask
 
-  // partial run with ports 6 and 7 loaded and the others disabled
+  // partial run with two ports loaded, 6 and 7 unless +ports=A,B names others, and the rest disabled
 
   task automatic run_partial();
-    for (int p = 0; p < 6; p++) ctrl(p, 0, 0);
-    rule(6, 0, 1, 0, 0, random_mask());
-    rule(6, 1, 1, 1, 'h27);
-    sched(6, 1, entry(1, 0, 0, 1000, 1));
-    sched(6, 2, entry(1, 1, 33, 1000, 1));
-    rule(7, 0, 1, 4, 0, random_mask());
-    rule(7, 1, 1, 2, 'h3A);
-    sched(7, 1, entry(1, 0, 36, 1000, 1));
-    sched(7, 2, entry(1, 1, 0, 1000, 1));
-    for (int p = 6; p < PORTS; p++) begin
-      slot_list(p, 0, 1, 1);
-      slot_list(p, 1, 2, 1);
-      park(p, 0);
-      ctrl(p, 1, 1);
+    int loaded [2];
+    string text;
+    loaded = '{6, 7};
+    if ($value$plusargs("ports=%s", text)) begin
+      if ($sscanf(text, "%d,%d", loaded[0], loaded[1]) != 2 || loaded[0] == loaded[1]
+          || loaded[0] < 0 || loaded[0] >= PORTS || loaded[1] < 0 || loaded[1] >= PORTS) begin
+        fail($sformatf("partial: +ports=%s does not name two ports", text));
+        return;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) if (p != loaded[0] && p != loaded[1]) ctrl(p, 0, 0);
+    rule(loaded[0], 0, 1, 0, 0, random_mask());
+    rule(loaded[0], 1, 1, 1, 'h27);
+    sched(loaded[0], 1, entry(1, 0, 0, 1000, 1));
+    sched(loaded[0], 2, entry(1, 1, 33, 1000, 1));
+    rule(loaded[1], 0, 1, 4, 0, random_mask());
+    rule(loaded[1], 1, 1, 2, 'h3A);
+    sched(loaded[1], 1, entry(1, 0, 36, 1000, 1));
+    sched(loaded[1], 2, entry(1, 1, 0, 1000, 1));
+    foreach (loaded[i]) begin
+      slot_list(loaded[i], 0, 1, 1);
+      slot_list(loaded[i], 1, 2, 1);
+      park(loaded[i], 0);
+      ctrl(loaded[i], 1, 1);
     end
     ring_wait();
     cycles(220);
     hold_data = 1;
-    back_to_back(6, 1500);
-    back_to_back(7, 1500);
+    back_to_back(loaded[0], 1500);
+    back_to_back(loaded[1], 1500);
     drain();
     hold_data = 0;
-    for (int p = 6; p < PORTS; p++) begin
-      if (model[p].offered_frames == 0 || model[p].selected_frames != model[p].offered_frames) begin
-        fail($sformatf("partial: port %0d injected %0d of %0d frames", p, model[p].selected_frames, model[p].offered_frames));
+    foreach (loaded[i]) begin
+      if (model[loaded[i]].offered_frames == 0 || model[loaded[i]].selected_frames != model[loaded[i]].offered_frames) begin
+        fail($sformatf("partial: port %0d injected %0d of %0d frames", loaded[i], model[loaded[i]].selected_frames, model[loaded[i]].offered_frames));
       end
-      read_counters(p, READ_UNDERRUN, 3);
+      read_counters(loaded[i], READ_UNDERRUN, 3);
     end
     rd(1, 'h0001);
     rd(6, 'h0001);
@@ -1401,6 +1411,17 @@ module fei_tb;
     if (skipped < 2) fail($sformatf("schedule: port %0d counted %0d skipped entries on a list of one unarmed entry", p, skipped));
   endtask
 
+  // Both slots skip the entry of the absent rule 2 without pause, so the port's memory is
+  // fetched every few cycles while the ring reads another entry, and some reads meet a fetch.
+  task automatic schedule_collide(int p);
+    ring_txn last;
+    ctrl(p, 1, 0);
+    slot_list(p, 1, 70, 1);
+    restart_schedule(p);
+    for (int k = 0; k < 48; k++) last = request(0, 0, 'h1000 + 512*p + 2*72 + k % 2, '0);
+    txn_wait(last);
+  endtask
+
   task automatic schedule_held(int p);
     rule(p, 0, 1, 1, 'h61);
     rule(p, 1, 1, 1, 'h62);
@@ -1561,7 +1582,10 @@ module fei_tb;
       schedule_skip(2);
       schedule_rewrite(3);
       schedule_underrun(4);
-      schedule_starved(5);
+      begin
+        schedule_starved(5);
+        schedule_collide(5);
+      end
       begin
         schedule_held(6);
         schedule_interval(6);
@@ -1969,9 +1993,27 @@ module fei_tb;
 
   // input that breaks the rules, with rules armed on every port
 
+  // The eighth start of the word opens a frame that closes as usual, and the seven before it
+  // are abandoned. The counter must take all eight, one more than a three-bit count holds.
+  task automatic input_starts(int p);
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    read_wait(p + 1, counter_addr(CNT_FRAMES), start_count);
+    stim[p].fill_word();
+    stim[p].next_gap = 20;
+    for (int b = 0; b < 7; b++) stim[p].push_block(start_block());
+    stim[p].frame($urandom_range(64, 120));
+    port_drain(p);
+    read_wait(p + 1, counter_addr(CNT_FRAMES), end_count);
+    if (end_count - start_count != 8) begin
+      fail($sformatf("input: port %0d CNT_FRAMES rose by %0d over a word of eight start blocks, expected 8", p, end_count - start_count));
+    end
+  endtask
+
   task automatic input_port(int p);
     for (int k = 0; k < 40; k++) broken_frame(p, (k + p) % 10);
     port_drain(p);
+    input_starts(p);
   endtask
 
   task automatic run_input();
