@@ -26,6 +26,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
+# the request chain carries a three-bit slot field, and with two rules a
+# tile's own slot number is 0 or 1
+[[allow]]
+what = "constant_output"
+names = ["req_out_slot[1]", "req_out_slot[2]"]
+reason = "the two upper bits of the tile's own slot field are zero with two rules"
+
 [power]
 workload = "test=$workload"
 

@@ -23,6 +23,10 @@ set bare_row_tap_step 20.0
 # on core_clk, 197 to 199 on ring_clk
 set scan_chain_clocks {core_clk 5 ring_clk 3}
 
+# clock tree: the tiles' registers lead the top's mean arrival by this much
+# at SS (ps)
+set tile_lead 15
+
 # pins
 set west_pin_layer M4
 set west_pin_start 2.016

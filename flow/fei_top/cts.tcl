@@ -256,44 +256,110 @@ proc latency_gap {corner} {
   return [expr {[tile_mean $corner] + [tile_insertion $corner] - [register_mean $corner]}]
 }
 
+# register trunk
+# The register tree's root stands in the top region, about 450 um of wire
+# from the clock pin. The tree builder repeated that wire with four buffers
+# 80 um apart, which read 90 ps slower at global route than at this stage, so
+# it is built again like the tile tree: the root cell every tile pitch at
+# most, along the south band and then up to the root.
+proc pin_loads {} {
+  global clock_net tile_root
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set repeaters 0
+while {1} {
+  set loads [pin_loads]
+  if {[llength $loads] != 1} break
+  set repeater [[lindex $loads 0] getInst]
+  if {![string match wire* [$repeater getName]]} break
+  set output [[$repeater findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $repeater} {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+  }
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+  incr repeaters
+}
+set root_loads [pin_loads]
+if {[llength $root_loads] == 0} {
+  stage_fail "clock tree: the register tree has no root on the clock port's net"
+}
+lassign [[[lindex $root_loads 0] getInst] getLocation] root_x root_y
+set start_x [$pin_box xMin]
+set start_y [expr {[$pin_box yMax] + [dbu 3.0]}]
+set way_across [expr {abs($start_x - $root_x)}]
+set way_up [expr {abs($root_y - $start_y)}]
+set trunk_count [expr {int(ceil(double($way_across + $way_up) / $tile_step)) - 1}]
+set trunk_net $clock_net
+for {set index 1} {$index <= $trunk_count} {incr index} {
+  set distance [expr {($way_across + $way_up) * $index / ($trunk_count + 1)}]
+  if {$distance <= $way_across} {
+    set x [expr {$start_x + ($root_x < $start_x ? -1 : 1) * $distance}]
+    set y $start_y
+  } else {
+    set x $root_x
+    set y [expr {$start_y + ($root_y < $start_y ? -1 : 1) * ($distance - $way_across)}]
+  }
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$index]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $trunk_net
+  set trunk_net [odb::dbNet_create $block clock_trunk_net_$index]
+  $trunk_net setSigType CLOCK
+  [$inst findITerm Y] connect $trunk_net
+}
+foreach iterm $root_loads {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+estimate_parasitics -placement
+puts [format "clock tree: %d repeaters of the tree builder replaced by %d trunk buffers over %.1f um" \
+  $repeaters $trunk_count [expr {double($way_across + $way_up) / $dbu}]]
+
 # balance
-# The register tree is delayed by a chain of buffers at its root, beside the
-# clock pin, until its mean arrival at SS meets the tiles' registers. A
-# negative gap would delay the tile tree instead.
+# A chain of buffers beside the register tree's root delays it until its mean
+# arrival at SS comes tile_lead after the tiles' registers. The generator's
+# inputs count their zero hold budget from that mean, so tiles clocked at the
+# mean or later took a hold buffer on each of the 4,232 data bits (4,454 hold
+# buffers at a gap of +9 ps), while those paths keep 150 ps of setup slack. A
+# negative gap would delay the tile tree instead, at the clock pin.
 set chain_cell [$db findMaster [cell_name BUFx2 L]]
 set chain_buffers 0
-set chain_start [list [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 3.0]}]]
 set gap [latency_gap ss]
 puts [format "clock tree: tile registers %.1f ps after the top's at SS before balancing" $gap]
-set delayed [expr {$gap > 0 ? "registers" : "tiles"}]
-while {abs($gap) > 8 && $chain_buffers < 80} {
-  # the chain grows at the port: the port net's loads other than the
-  # delayed side's root move to a new buffer's output
-  if {$delayed eq "registers"} {
-    set head_loads {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_root} {
-        lappend head_loads $iterm
-      }
-    }
-  } else {
-    set head_loads [list [$tile_root findITerm A]]
-  }
+set delayed [expr {$gap > -$tile_lead ? "registers" : "tiles"}]
+if {$delayed eq "registers"} {
+  set delayed_loads $root_loads
+  set chain_at [list $root_x $root_y]
+} else {
+  set delayed_loads [list [$tile_root findITerm A]]
+  set chain_at [list $start_x $start_y]
+}
+while {abs($gap + $tile_lead) > 8 && $chain_buffers < 80} {
   set buffer [odb::dbInst_create $block $chain_cell clock_delay_$chain_buffers]
-  $buffer setLocation {*}$chain_start
+  $buffer setLocation {*}$chain_at
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_delay_net_$chain_buffers]
   $net setSigType CLOCK
-  foreach iterm $head_loads {
+  [$buffer findITerm A] connect [[lindex $delayed_loads 0] getNet]
+  foreach iterm $delayed_loads {
     $iterm disconnect
     $iterm connect $net
   }
   [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $clock_net
   incr chain_buffers
   estimate_parasitics -placement
   set gap [latency_gap ss]
-  if {($delayed eq "registers" && $gap < -8) || ($delayed eq "tiles" && $gap > 8)} break
+  if {($delayed eq "registers" && $gap < -$tile_lead - 8) || ($delayed eq "tiles" && $gap > -$tile_lead + 8)} break
 }
 puts [format "clock tree: %d delay buffers before the %s, gap %.1f ps at SS, %.1f ps at FF" \
   $chain_buffers $delayed $gap [latency_gap ff]]
