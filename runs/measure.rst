@@ -1,0 +1,298 @@
+Measurements outside sign-off
+=============================
+
+The targets that ``signoff`` does not judge are measured by the scripts in
+``scripts/measure``, which ``make measure`` and its parts run. They cover the
+SLVT share, tile utilization, top channels, gated flops, schedule memory
+enables, idle and partial-load power and the summed IR drop. Each script
+prints a last line of the form ``measure NAME: ...: pass`` or ``miss``, or
+``measure NAME: cannot run (reason)``, and exits 0, 1 or 2 to match. Make
+stops with its own exit code on either failure, so the printed line gives the
+verdict. This record covers the first runs of the scripts, each on a real
+input and on a bad one. The tile's final database appeared during the work
+and was measured read-only. It was built from the RTL before commit
+``a8365b2``, which widened the decoder's start count. The top had no placed or
+final database during these runs.
+
+Bench with the loaded ports chosen
+----------------------------------
+
+The partial run of the testbench now takes ``+ports=A,B`` for the two loaded
+ports (6 and 7 by default), so that the tile's power runs see tile 0 both
+loaded and disabled. Both levels still pass every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/fei_top.toml --only bench -j 3``
+     - 15 of 15 items passed, 125 s, throughput 100%, latency 10 cycles
+   * - ``signoff run signoff/fei_tile.toml --only bench -j 3``
+     - 14 of 14 items passed, 138 s, throughput 100%, latency 10 cycles
+
+Both runs were repeated on commit ``9edc8f1`` with the same items and
+figures (126 s and 156 s). The partial run was also started by hand from the
+bench binaries that these runs built, with ``+test=partial +period_ns=1``,
+with the same lines on both commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plusargs
+     - Last lines
+   * - top and tile
+     - ``+ports=0,1``
+     - ``cycles 5579, words in 3000, words out 3000``, ``BENCH PASS``
+   * - top and tile
+     - ``+ports=3,3``
+     - ``partial: +ports=3,3 does not name two ports``, ``BENCH FAIL (1 mismatches)``
+   * - top and tile
+     - ``+ports=6``
+     - ``partial: +ports=6 does not name two ports``, ``BENCH FAIL (1 mismatches)``
+
+Schedule memory enables
+-----------------------
+
+``make measure-sched`` builds the bench from RTL with ``tb/sched_monitor.sv``
+beside it and runs the idle and workload runs (3 cores, 2 min 50 s). The
+first run passed, but it divided the enabled cycles by every cycle of the
+run, including reset and the register writes before the traffic, and counted
+the schedule writes themselves as load. The monitor now also counts the
+cycles in which the bench drives traffic, and the load is judged over those.
+The idle run is still held to its whole length. The counts below were the
+same on commit ``9edc8f1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Whole run (first run)
+     - Cycles with traffic (now)
+   * - idle, enabled cycles of all memories
+     - 0 of 1,759
+     - 0 of 1,759 (whole run)
+   * - workload, memories 0 to 4
+     - 7 of 11,167 (0.063%)
+     - 1 of 3,019 (0.033%)
+   * - workload, memories 5 to 7
+     - 9 of 11,167 (0.081%)
+     - 2 of 3,019 (0.066%)
+
+::
+
+    measure sched_enables: 0 enabled cycles idle, at most 0.066% at full load
+    (target none idle, at most 2% at full load): pass
+
+The workload's schedule entries each last 1000 frames, so the memories fetch
+only a few times in the run. A schedule of short entries fetches far more
+often, and none was run.
+
+Power of the tile
+-----------------
+
+``power_ratios.py --run --cores 1`` made the tile's four power runs on the
+final database, two at a time (77 min). The top's three runs were left out
+because the top has no final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Workload
+     - Length
+     - Power of tile 0
+   * - workload
+     - ``test=workload``
+     - 11,176 ns
+     - 10.871 mW
+   * - idle
+     - ``test=idle``
+     - 1,758 ns
+     - 2.784 mW
+   * - loaded
+     - ``test=partial +ports=0,1``
+     - 5,580 ns
+     - 13.806 mW
+   * - disabled
+     - ``test=partial``
+     - 5,580 ns
+     - 0.871 mW
+
+::
+
+    measure idle_power tiles: 25.6% of full load (target at most 18%): miss
+    measure partial_power tiles: 37.8% of full load (target at most 30%): miss
+    measure idle_power: cannot run (build/fei_top/final.odb does not exist)
+
+These two misses do not measure the targets. signoff gives the mean power
+over the whole run, and the configurations set no window. In the RTL run of
+the same workload the bench drives traffic in 3,019 of 11,167 cycles and
+spends the rest in reset and register writes, so the mean lies far below full
+load. The loaded tile of the
+partial run, with denser traffic, draws more than the tile at "full load". The
+ratios need power taken over the traffic alone, which needs the bench to
+print the window as figures and the configurations' power section to take it.
+
+Scripts on real and bad inputs
+------------------------------
+
+The odb scripts were run by hand with ``DB=... openroad -exit -no_splash
+-threads 1 scripts/measure/NAME.tcl``. The databases named stub were written
+for these runs from the kit's LEF and are not kept: a top with one RVT
+inverter, and strips of eight 85.104 x 212.76 um tile blocks at pitches of
+92.448 um, 100.104 um and 80 um, with 10.368 um from the last tile to the
+east edge of the die. The python scripts were run on the same databases, on
+the bench logs and through ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Input
+     - Printed result
+     - Exit
+   * - ``slvt_share.tcl``
+     - tile, final
+     - 2804 SLVT, 14191 LVT, 39443 RVT, 4.97% of 56438 cells: pass
+     - 0
+   * - ``slvt_share.tcl``
+     - tile, placed
+     - 2148 SLVT, 12473 LVT, 34680 RVT, 4.36% of 49301 cells: pass
+     - 0
+   * - ``slvt_share.tcl``
+     - stub strip with one SLVT inverter
+     - 100.00% of 1 cells in fei_top: miss
+     - 1
+   * - ``slvt_share.tcl``
+     - ``build/fei_top/final.odb``, missing
+     - cannot run (does not exist)
+     - 2
+   * - ``slvt_share.tcl``
+     - a text file
+     - cannot run (database file is not an OpenDB Database)
+     - 2
+   * - ``tile_utilization.tcl``
+     - tile, final
+     - cells 8776.9 um2, taps 79.7 um2, core 17468.0 um2, 50.7% (target 52%): miss
+     - 1
+   * - ``tile_utilization.tcl``
+     - tile, placed
+     - cells 7919.1 um2, taps 79.7 um2, core 17468.0 um2, 45.8% (target 52%): miss
+     - 1
+   * - ``tile_utilization.tcl``
+     - stub top
+     - cannot run (holds fei_top, not fei_tile)
+     - 2
+   * - ``tile_utilization.tcl``
+     - a text file
+     - cannot run (database file is not an OpenDB Database)
+     - 2
+   * - ``channel_widths.tcl``
+     - stub strip, pitch 92.448 um
+     - channels 7.344 um, east end 10.368 um, widest 10.368 um: pass
+     - 0
+   * - ``channel_widths.tcl``
+     - stub strip, pitch 100.104 um
+     - channels 15.000 um, widest 15.000 um: miss
+     - 1
+   * - ``channel_widths.tcl``
+     - stub strip, pitch 80 um
+     - cannot run (u_tile0 to u_tile1 overlaps by 5.104 um)
+     - 2
+   * - ``channel_widths.tcl``
+     - tile, final
+     - cannot run (0 tile macros, not 8)
+     - 2
+   * - ``channel_widths.tcl``
+     - ``build/fei_top/final.odb``, missing
+     - cannot run (does not exist)
+     - 2
+   * - ``gated_flops.py``
+     - tile, final
+     - 99.7% of 9103 flops: pass
+     - 0
+   * - ``gated_flops.py``
+     - ``build/fei_top/final.odb``, missing
+     - cannot run (no result from scripts/gated_flops.tcl)
+     - 2
+   * - ``gated_flops.py``
+     - stub top
+     - cannot run (no flops)
+     - 2
+   * - ``sched_enables.py``
+     - idle and workload runs
+     - 0 enabled cycles idle, at most 0.066%: pass
+     - 0
+   * - ``sched_enables.py``
+     - kept logs, the workload run given as the idle run
+     - 62 enabled cycles idle: miss
+     - 1
+   * - ``sched_enables.py``
+     - kept logs, ``--load-test partial``, whose log does not exist
+     - cannot run (No such file or directory)
+     - 2
+   * - ``power_ratios.py``
+     - the tile's four runs above
+     - tiles 25.6% idle and 37.8% partial: miss, top: cannot run
+     - 2
+   * - ``power_ratios.py``
+     - ``make measure-power MEASURE_POWER_RUN=`` before the runs, no reports
+     - cannot run (report.json cannot be read)
+     - 2
+   * - ``ir_sum.py``
+     - ``make measure-ir``, no sign-off reports
+     - cannot run (No such file or directory)
+     - 2
+
+The final tile holds 8,857 um2 of cells and taps, against the 9,127 um2 of the
+first routed tile for which the outline was sized. Its 50.7% is a miss of the
+52% target, which the script holds to 51.5% to 52.5%.
+
+Changes to the scripts
+----------------------
+
+``ir_sum.py`` read the drop from a check's figures as a plain number, but a
+sign-off report keeps each figure of a check as a record with its value, so a
+drop found only in the check was refused. It now reads the value from the
+``ir`` check, requires the report to be of the level it is given for, and
+cannot run when the check is in error or has no figure. signoff writes the
+figure only once every supply net is solved, so a level that failed its own
+share (0.4% or 2.0%) still gives a true drop for the sum.
+
+``power_ratios.py`` now checks that each report is of the level it is read
+for, takes its figures from the power check, writes each run's log beside its
+folder and takes the top's database as ``--top-database``. ``gated_flops.py``
+and ``sched_enables.py`` can judge kept output (``--log``, ``--logs``), and
+``gated_flops.py`` no longer takes a pass line from a run that exited with an
+error. In ``mk/measure.mk`` the build and report folders are
+``MEASURE_BUILD`` and ``MEASURE_REPORTS``, and a target that measures both
+levels exits with the worse of the two codes, so that a level that cannot run
+is not hidden behind a miss of the other.
+
+Tests
+-----
+
+``tests/test_measure.py`` feeds the python scripts the inputs in
+``tests/cases/measure``. They are sign-off reports with and without the
+figure, with a failed or erroring check, of the wrong level, over the limit
+and cut short, outputs of ``scripts/gated_flops.tcl`` and bench logs. It runs
+with ``/usr/bin/python3 -m pytest -q tests/test_measure.py``::
+
+    32 passed in 2.15s
+
+To see the tests fail, a copy of the scripts was run with four verdicts
+broken (the IR comparison reversed, a failed power check accepted, a share
+line without a verdict accepted, idle enables ignored). Six tests failed, one
+or more for each.
+
+Not run
+-------
+
+* The top had no final database, so its SLVT share, channels and gated flops,
+  its power runs and both levels' IR runs were not made, and ``ir_sum.py``
+  has not run on real reports. The channel check has only seen stub strips.
+* The idle and partial-load shares above are whole-run means and do not
+  measure the targets.
+* ``make ci`` does not run ``tests/test_measure.py``.
