@@ -1,0 +1,168 @@
+source flow/scripts/common.tcl
+
+set corner [flow_env CORNER]
+set design [flow_env DESIGN fei_top]
+set reports [flow_env REPORTS_DIR]
+
+# setup at SS, hold at FF
+set checks {ss {max setup} ff {min hold}}
+if {![dict exists $checks $corner]} {
+  stage_fail "flat timing runs at ss or ff, not $corner"
+}
+lassign [dict get $checks $corner] side check
+
+# inputs
+set tile_netlist [flow_env TILE_NETLIST build/fei_tile/final.v]
+set tile_spef [flow_env TILE_SPEF build/fei_tile/final.spef]
+set sdc [flow_env SDC constraints/$design.func.sdc]
+if {$design eq "fei_top"} {
+  set top_netlist [flow_env TOP_NETLIST build/fei_top/final.v]
+  set top_spef [flow_env TOP_SPEF build/fei_top/final.spef]
+  set inputs [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc]
+} elseif {$design eq "fei_tile"} {
+  set inputs [list $tile_netlist $tile_spef $sdc]
+} else {
+  stage_fail "flat timing covers fei_top or fei_tile, not $design"
+}
+foreach input $inputs {
+  if {![file exists $input]} {
+    stage_fail "$input is missing"
+  }
+}
+file mkdir $reports
+
+# libraries of the corner
+# the kit's Liberty warns of timing groups on output ports, which every stage
+# leaves out of its log
+suppress_msg 1212
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+if {$design eq "fei_top"} {
+  read_liberty $fakeram_lib
+}
+
+# netlists
+# the tile is linked from its own netlist, and a missing module must stop
+# the run rather than become an empty black box
+if {$design eq "fei_top"} {
+  read_verilog $top_netlist
+}
+read_verilog $tile_netlist
+if {[catch {link_design -no_black_boxes $design} linked]} {
+  stage_fail "$design does not link: $linked"
+} elseif {!$linked} {
+  stage_fail "$design does not link"
+}
+
+# parasitics
+set tiles {}
+if {$design eq "fei_top"} {
+  read_spef $top_spef
+  for {set port 0} {$port < 8} {incr port} {
+    set tile [get_cells -quiet u_tile$port]
+    if {$tile eq "" || [get_property $tile ref_name] ne "fei_tile"} {
+      stage_fail "fei_top has no tile instance u_tile$port"
+    }
+    read_spef -path u_tile$port $tile_spef
+    lappend tiles $tile
+  }
+} else {
+  read_spef $tile_spef
+}
+
+# every driver with a load must be annotated
+# the tree's dummy loads and unused ports drive nothing, so they carry no wire
+# to extract
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL"} {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set loaded [$edges has_next]
+    $edges finish
+    if {!$loaded} continue
+  }
+  lappend unannotated $name
+}
+puts "flat-timing $corner: [llength $unannotated] unannotated nets"
+
+# constraints, with port budgets from the propagated clock arrival
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set code [catch {read_sdc $sdc} message]
+set log [sta::redirect_string_end]
+puts -nonewline $log
+if {$code} {
+  stage_fail "$sdc does not read: $message"
+}
+set warnings [regexp -all -inline -line {^Warning.*$} $log]
+if {[llength $warnings]} {
+  stage_fail "$sdc has constraints that match nothing or do not apply:\n[join $warnings \n]"
+}
+set_propagated_clock [all_clocks]
+
+# worst paths
+set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set violations [sta::endpoint_violation_count $side]
+report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/flat_$corner.$check.txt
+report_tns -$side >> $reports/flat_$corner.$check.txt
+
+# paths across the tile boundary
+set crossing_faults {}
+if {[llength $tiles]} {
+  set tile_inputs [get_pins -of_objects $tiles -filter "direction==input"]
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction==output"]
+  set tile_registers {}
+  set top_registers {}
+  foreach register [all_registers -cells] {
+    if {[regexp {^u_tile[0-7]/} [get_full_name $register]]} {
+      lappend tile_registers $register
+    } else {
+      lappend top_registers $register
+    }
+  }
+  set crossings [list \
+    "top to tile" [list -from [concat [all_inputs -no_clocks] $top_registers] -through $tile_inputs] \
+    "tile to top" [list -from $tile_registers -through $tile_outputs -to [concat [all_outputs] $top_registers]] \
+    "tile to tile" [list -from $tile_registers -through $tile_inputs]]
+  set file $reports/flat_$corner.crossings.txt
+  file delete $file
+  foreach {name selection} $crossings {
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 {*}$selection]
+    if {![llength $ends]} {
+      lappend crossing_faults "no $name paths"
+      continue
+    }
+    set worst [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]]
+    puts [format "flat-timing %s: %s, worst %s %.1f ps" $corner $name $check $worst]
+    set report [open $file a]
+    puts $report "$name\n"
+    close $report
+    # the paths take the fields and digits of the report_checks above
+    sta::redirect_file_append_begin $file
+    sta::report_path_ends $ends
+    sta::redirect_file_end
+  }
+}
+
+puts [format "flat-timing %s: %s %.1f ps, %d violations" $corner $check $wns $violations]
+
+# verdict
+set faults $crossing_faults
+if {[llength $unannotated]} {
+  lappend faults "nets without parasitics ([llength $unannotated]), by driver: [join [lrange $unannotated 0 19] {, }]"
+}
+if {$wns > 1e6} {
+  lappend faults "no constrained $check paths"
+} elseif {$wns < 0 || $violations} {
+  lappend faults [format "%d %s violations, worst %.1f ps" $violations $check $wns]
+}
+if {[llength $faults]} {
+  stage_fail [join $faults \n]
+}
