@@ -135,6 +135,105 @@ partial run, with denser traffic, draws more than the tile at "full load". The
 ratios need power taken over the traffic alone, which needs the bench to
 print the window as figures and the configurations' power section to take it.
 
+Power window
+------------
+
+The workload, idle and partial runs of the bench now print the start and end
+of their steady state as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns
+N``, in whole nanoseconds. The ``[power]`` sections of both configurations
+name these figures as ``from_ns`` and ``to_ns``, so the power check averages
+only that stretch of the run. The window opens once every port that the run
+drives has taken its first word and ``LATENCY`` + 1 more cycles have passed,
+which is after reset, the register writes, the last ring response and the
+220-cycle schedule start. It closes in the cycle after the first of those
+ports has taken its last word, before the drain and the counter reads. The
+start is rounded up and the end down.
+
+The idle and partial runs had under 2,000 cycles of steady state, so both were
+lengthened to 2,500 words on each driven port (from 1,000 idle words and 1,500
+loaded words). The idle run now waits for its eight ``CNT_FRAMES_HI`` reads to
+return before the idle blocks start, so that the ring is quiet in its window.
+The workload's traffic is unchanged. The windows are the same at both levels
+and for every choice of ``+ports``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Cycles in the window
+     - Cycles in the run
+   * - ``test=workload``
+     - 6,412 to 9,326 ns
+     - 2,914
+     - 11,176
+   * - ``test=idle``
+     - 976 to 3,463 ns
+     - 2,487
+     - 4,115 (1,758 before)
+   * - ``test=partial``, also with ``+ports=0,1``
+     - 2,961 to 5,448 ns
+     - 2,487
+     - 6,984 (5,579 before)
+
+A copy of the bench with counters between the two figures, built from RTL
+and not kept, showed what each window holds. In the workload every port took
+a word in 2,234 to 2,293 of the 2,915 cycles, since the run leaves about 22%
+of cycles invalid. In the idle run every port took an idle word in every
+cycle. In the partial run the two loaded ports took a word in every cycle and
+the six others none. Neither ring port carried a valid byte in any window.
+Note that the loaded ports of the partial run are driven in every cycle and
+the workload's ports in about 78% of cycles, so the partial-load share weighs
+two ports at a denser load than the full-load run.
+
+Two faults of the partial run were fixed at the same time. The ``STATUS``
+reads at its end went to nodes 1, 6 and 7 whatever ``+ports`` named, and now
+read every node, so both loaded ports and all disabled ones are checked (46
+ring responses instead of 41). ``+ports`` was accepted with text after the
+two ports, and must now read back exactly as the two numbers. The partial run
+was started from the bench binary of the top's run below with ``+test=partial
++period_ns=1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Last lines
+   * - ``+ports=0,1``
+     - ``cycles 6984, words in 5000, words out 5000``, ``BENCH PASS``
+   * - ``+ports=2,5``
+     - ``cycles 6984, words in 5000, words out 5000``, ``BENCH PASS``
+   * - ``+ports=0,1,2``
+     - ``partial: +ports=0,1,2 does not name two ports``, ``BENCH FAIL (1 mismatches)``
+   * - ``+ports=0,1x``
+     - ``partial: +ports=0,1x does not name two ports``, ``BENCH FAIL (1 mismatches)``
+   * - ``+ports=3,3``
+     - ``partial: +ports=3,3 does not name two ports``, ``BENCH FAIL (1 mismatches)``
+   * - ``+ports=6``
+     - ``partial: +ports=6 does not name two ports``, ``BENCH FAIL (1 mismatches)``
+
+A bench binary built before the change passes ``+ports=0,1,2`` (``cycles
+5579``, ``BENCH PASS``). Both levels pass every run, and each of the three
+runs prints each figure once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/fei_top.toml --only bench -j 3``
+     - 15 of 15 items passed, 138 s, RTL simulation 23.2 s
+   * - ``signoff run signoff/fei_tile.toml --only bench -j 3``
+     - 14 of 14 items passed, 131 s, RTL simulation 22.1 s
+   * - ``signoff validate`` on both configurations
+     - keys, types and limits valid
+
+The bench also reports the two figures of the workload run as
+``bench_power_from_ns`` and ``bench_power_to_ns``. No power run has been made
+with the window, because both final databases were being rebuilt, so the
+windowed idle and partial-load shares are not known yet. The idle counts of
+the schedule memory enables above were taken on the shorter idle run.
+
 Scripts on real and bad inputs
 ------------------------------
 
@@ -294,5 +393,6 @@ Not run
   its power runs and both levels' IR runs were not made, and ``ir_sum.py``
   has not run on real reports. The channel check has only seen stub strips.
 * The idle and partial-load shares above are whole-run means and do not
-  measure the targets.
+  measure the targets. The power check has not run with the window, so the
+  windowed shares are not measured.
 * ``make ci`` does not run ``tests/test_measure.py``.

@@ -35,6 +35,8 @@ reason = "the two upper bits of the tile's own slot field are zero with two rule
 
 [power]
 workload = "test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # port budgets of the tile, derived from the top's in the specification
 [[timing.port]]

@@ -40,6 +40,8 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [power]
 workload = "test=$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # crossings of the ring head between ring_clk and core_clk
 [[crossing]]

@@ -670,6 +670,32 @@ module fei_tb;
     end
   endtask
 
+  // listed ports with fewer words queued than the given level
+  function automatic int ports_below(bit [PORTS-1:0] ports, int level [PORTS]);
+    int count;
+    count = 0;
+    for (int k = 0; k < PORTS; k++) if (ports[k] && stim[k].words.size() < level[k]) count++;
+    return count;
+  endfunction
+
+  // The power check averages from power_from_ns to power_to_ns. The window opens once the
+  // first word of every listed port has come out and closes when one of them runs dry.
+  task automatic power_window(bit [PORTS-1:0] ports);
+    int queued [PORTS];
+    int empty [PORTS];
+    for (int k = 0; k < PORTS; k++) begin
+      if (ports[k]) stim[k].fill_word();
+      queued[k] = stim[k].words.size();
+      empty[k] = 1;
+    end
+    while (ports_below(ports, queued) < $countones(ports)) @(posedge core_clk);
+    cycles(LATENCY + 1);
+    $display("FIGURE power_from_ns %0d", longint'($ceil($realtime)));
+
+    while (ports_below(ports, empty) == 0) @(posedge core_clk);
+    $display("FIGURE power_to_ns %0d", longint'($floor($realtime)));
+  endtask
+
   // one rule per slot, each on an entry of 1000 frames, remaining slots parked
   function automatic void mixed_rules(int p, int first_offset, int slots);
     int act;
@@ -718,6 +744,7 @@ module fei_tb;
       stim[p].invalid_pct = 22;
       back_to_back(p, 2300);
     end
+    power_window('1);
     drain();
     hold_data = 0;
     $display("FIGURE throughput_pct %0d", (words_in == 0) ? 0 : (words_out * 100) / words_in);
@@ -735,9 +762,11 @@ module fei_tb;
   task automatic run_idle();
     // high half before any capture
     for (int p = 0; p < PORTS; p++) rd(p + 1, 'h41);
+    ring_wait();
 
     hold_data = 1;
-    for (int p = 0; p < PORTS; p++) stim[p].idles(8 * 1000);
+    for (int p = 0; p < PORTS; p++) stim[p].idles(8 * 2500);
+    power_window('1);
     drain();
     hold_data = 0;
     for (int p = 0; p < PORTS; p += 7) read_counters(p, READ_BLOCK, 0);
@@ -751,7 +780,8 @@ module fei_tb;
     string text;
     loaded = '{6, 7};
     if ($value$plusargs("ports=%s", text)) begin
-      if ($sscanf(text, "%d,%d", loaded[0], loaded[1]) != 2 || loaded[0] == loaded[1]
+      if ($sscanf(text, "%d,%d", loaded[0], loaded[1]) != 2 || $sformatf("%0d,%0d", loaded[0], loaded[1]) != text
+          || loaded[0] == loaded[1]
           || loaded[0] < 0 || loaded[0] >= PORTS || loaded[1] < 0 || loaded[1] >= PORTS) begin
         fail($sformatf("partial: +ports=%s does not name two ports", text));
         return;
@@ -775,8 +805,9 @@ module fei_tb;
     ring_wait();
     cycles(220);
     hold_data = 1;
-    back_to_back(loaded[0], 1500);
-    back_to_back(loaded[1], 1500);
+    back_to_back(loaded[0], 2500);
+    back_to_back(loaded[1], 2500);
+    power_window(PORTS'(1 << loaded[0]) | PORTS'(1 << loaded[1]));
     drain();
     hold_data = 0;
     foreach (loaded[i]) begin
@@ -785,9 +816,7 @@ module fei_tb;
       end
       read_counters(loaded[i], READ_UNDERRUN, 3);
     end
-    rd(1, 'h0001);
-    rd(6, 'h0001);
-    rd(7, 'h0001);
+    for (int p = 0; p < PORTS; p++) rd(p + 1, 'h0001);
   endtask
 
   // positions run with a terminate at every byte position of a word, received or made by a truncation
