@@ -355,7 +355,16 @@ to 50,111 cells, which the first routed tile (82.08 x 205.2 um) holds in
 side, that area needs a core of 17,550 um2. A 1:2.5 outline of
 85.104 x 212.76 um (the width on the 0.432 um column grid, the height on the
 0.27 um row grid) has a core of 82.944 x 210.6 um, or 17,468 um2, which the
-same cells fill to 52.2%. This outline is fixed at RTL freeze.
+same cells fill to 52.2%.
+
+The tile built at that outline from the frozen RTL holds 8,815.5 um2 of cells
+and taps after its ECO, 50.5% of the core, because scan chains stitched
+within each clock gate's group need half the hold buffers of the first pass.
+At 52% that area needs a core of 16,953 um2. The 1:2.5 outline of
+83.808 x 209.52 um (194 columns of 0.432 um, 776 rows of 0.27 um) has a core
+of 81.648 x 207.36 um, or 16,930.5 um2, which the same cells fill to 52.1%.
+This is the frozen outline. With it the tiles stand at a pitch of 94.176 um
+with 10.368 um channels, and the strip is 851.04 x 223.56 um (3.8:1).
 
 The south edge carries ``gen_data`` in bit order with block 0 at the west end,
 then ``gen_valid``, ``gen_ready`` and the scan inputs. The north edge carries
@@ -375,11 +384,12 @@ the west and east edges.
 Strip
 ~~~~~
 
-With the frozen tile outline the strip is 861.408 x 226.8 um (3.8:1). The
-top region at the west end is about 100 um wide and holds the ring and reset ports, the
+With the tile outline of the first full pass (85.104 x 212.76 um) the strip
+is 861.408 x 226.8 um (3.8:1). The top region at the west end is about
+100 um wide and holds the ring and reset ports, the
 head, the arbiter and the eight memories in three columns of three, three and
 two, 126 um tall and about 50 um wide with their pins facing the logic. The
-tiles stand at a pitch of 95.472 um, a multiple of the 0.432 um column grid so
+tiles stand at a pitch of 95.472 um (94.176 um with the frozen outline), a multiple of the 0.432 um column grid so
 that every tile pin meets the top's tracks, which leaves channels of
 10.368 um. Bands of rows about 6 um high run along the
 south and north edges for the port buffers, and they are the only horizontal
@@ -392,12 +402,23 @@ taps placed by script.
 Clocking
 ~~~~~~~~
 
-``core_clk`` enters at the middle of the south edge, between tiles 3 and 4,
-and runs both ways as a buffered trunk in the south band, so the farthest tile
-is about 320 um away. A spur rises in each channel to the tile's clock pin.
-The tile's timing view clocks its pins early by its insertion delay, and the
-top's own registers and memories are balanced to the arrival at the tiles'
-port registers. ``ring_clk`` serves only the head and enters at the west end.
+``core_clk`` enters at the middle of the south edge, between tiles 3 and 4.
+The tile tree is a binary tree of root-cell buffers in the south band: a
+buffer at the pin, one midway along the row of tile clock pins, then halves,
+quarters and eighths, each branch as long as its mirror, and a leaf buffer in
+each channel beside the tile's clock pin. The register tree of the top's own
+flops is built by the tree builder in the top region, and its root is
+reached from the pin by a trunk of root-cell buffers no further apart than a
+tile pitch, along the south band and up into the region. Each schedule
+memory has a buffer beside its clock pin, fed from the net that feeds the
+nearest ungated leaf buffer, so it is clocked at a leaf's depth.
+
+The tile's timing view clocks its registers later than its pin by its
+insertion delay. A chain of delay buffers beside the register tree's root
+delays the top's registers until their mean arrival at SS comes 15 ps after
+the tiles' registers, since the generator inputs count their hold budget of
+zero from that mean. ``ring_clk`` serves only the head and enters at the west
+end.
 
 Timing budgets
 --------------
