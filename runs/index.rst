@@ -98,3 +98,33 @@ given once the design is routed.
      - 0
      - 9,127
      - ``tile_route.rst``
+   * - route-2
+     - fei_tile
+     - GDS, after ECO
+     - +5.2 (extracted)
+     - 0
+     - +1.1 (extracted, FF)
+     - 0
+     - 0
+     - 8,816
+     - ``tile_route2.rst``
+   * - top-place-3
+     - fei_top
+     - placement
+     - +77.2
+     - 0
+     - -3.6
+     -
+     -
+     - 2,190
+     - ``top_clock.rst``
+   * - top-cts-4
+     - fei_top
+     - clock tree
+     - -33.8
+     - -34.1
+     - -6.2 (FF)
+     -
+     -
+     -
+     - ``top_clock.rst``

@@ -79,3 +79,40 @@ Flat timing of that tile alone (``make flat-timing FLAT_DESIGN=fei_tile``)
 read setup -24.2 ps and hold -5.9 ps, the sign-off figures to 0.1 ps.
 
 .. image:: img/fei_tile_place.png
+
+Sign-off of the frozen tile
+---------------------------
+
+``signoff run signoff/fei_tile.toml -j 8 --record`` on this pass's final
+database (35 minutes, ``build/signoff/fei_tile``): 23 checks passed,
+including bench, gatesim, equiv, rtl, mutants (tile draw), coverage, lvs,
+drc, routing, electrical, power, crossings and sdc. Three failed, and stand
+in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Where
+   * - ir
+     - VSS 0.412% (at most 0.4%), VDD passes
+     - clock gate roots of ``u_apply`` lane 3, at 35.8 mW
+   * - slack
+     - output setup -0.4 ps (2 of 740), hold -7.0 ps at FF (26 endpoints)
+     - ``sched_out_entry[2]``; ``gen_data`` to ``datapath.s0_data``
+   * - clocks
+     - port skew 84 ps at SS (70 of 1,357 port registers over 50 ps), clock
+       slew 77.3 ps at TT (12 pins over 60 ps)
+     - ``sched_out_hop`` and ``sched_out_entry`` registers late;
+       ``counters.ev_runts[1]_reg`` and others
+
+Full-load power over the workload's window (6,412 to 9,326 ns) is 35.8 mW
+at TT, against the plan's estimate of 21.5 mW a tile. Mutant survivors
+(caught 30 of 30 and 18 of 20 control) are 103 (``s2_load`` stuck at 1,
+equivalent at the ports) and 108 (tile 0's ring valid during reset, seen
+only at its own ring port), as ``runs/mutants.rst`` gives.
+
+The flow's ECO report read setup +5.2 ps and hold +1.1 ps where signoff
+reads -0.4 ps and -7.0 ps, both on port paths. The difference has not been
+traced yet.
