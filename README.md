@@ -13,36 +13,44 @@ target is ASAP7 at 1.0 GHz at the SS corner.
 
 ## Status
 
-The figures below come from commit `3c77fe1`, whose CI run reproduced the
-bench, mutant and placement figures, and from the runs named beside them
-(records in `runs/`). The design is **not signed off**. Both levels are
-synthesized and placed on their floorplans at 1.0 GHz, and the testbench
-passes at both levels. The tile has had a first pass through scan stitching,
-clock tree, routing and GDS, with 13 hold misses at FF (worst -5.6 ps) and
-slew on its scan-enable tree still open (`runs/tile_route.rst`). The top's
-tree and routing, power, IR, the whole `signoff` run and the row in
-`signoff/pending` are open.
+The RTL is frozen at commit `a8365b2`. From here on every RTL change needs a
+reason from a report, a review or a failing test, and coverage runs in CI.
+The tile outline that 52% utilization gives from the frozen tile's measured
+cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
+851.04 x 223.56 um (specification, Floorplan). The layouts below were still
+built at the earlier outline of 85.104 x 212.76 um, so the tile's utilization
+is open until the next pass.
+
+The design is **not signed off**. The figures come from the RTL and flow of
+commit `9edc8f1` (the tile's are unchanged since `a8365b2`), judged with the
+bench of commit `fe73b92`, in the runs named beside them (records in
+`runs/`). The tile has been through every stage to GDS and through the whole
+`signoff` run, which passes 23 checks and fails three: IR on VSS (0.412%
+against 0.4%), port-path slack (-0.4 ps setup, -7.0 ps hold at FF) and
+clocks (84 ps of port skew, 77 ps of clock slew at 12 pins). The top has
+been through its clock tree and is being routed; its sign-off run, flat
+timing across both levels, its scan shift simulation and the top's
+measurements are open. Every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
 | Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
-| Tile size | planned 28,000 cells | 50,111 synthesized | `make tile-synth` (`runs/rules.rst`) |
-| Top's own size | planned 10,000 cells | 4,643 synthesized, 13,732 placed with port buffers | `make top-synth`, `make top-place` |
-| Placed setup slack at SS, tile | trial: no worse than -50 ps | +32.9 ps | `make tile-place` (`runs/tile_outline.rst`) |
-| Placed setup slack at SS, top | trial: no worse than -50 ps | -16.2 ps | `make top-place` (`runs/top_place.rst`) |
-| Setup and hold in both modes, SS and FF | no negative slack | tile routed: hold -5.6 ps at FF (13 endpoints); top not routed | `signoff --only timing,layout` on the tile (`runs/tile_route.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% | not measured | needs the grid run |
-| Idle power | at most 18% of full load | not measured | |
-| Partial-load power | at most 30% of full load | not measured | |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `scripts/gated_flops.tcl` on the placed databases |
-| Schedule memory enables | none idle, at most 2% at full load | not measured | |
-| SLVT cells | at most 28% per level | not measured | |
-| Tile utilization | 52% | 49.3% placed, before the tree | `make tile-place` |
+| Tile size | planned 28,000 cells | 55,880 final (49,047 placed logic) | `make tile-final` (`runs/tile_route2.rst`) |
+| Top's own size | planned 10,000 cells | 15,833 after the tree, 8,889 of them port buffers | `make top-cts` (`runs/top_clock.rst`) |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup -0.4 ps (2 outputs), hold -7.0 ps at FF (26 inputs) | whole `signoff` run (`runs/tile_route2.rst`) |
+| Setup and hold, top | no negative slack | open: -33.8 ps setup, -6.2 ps hold after the tree | `make top-cts` |
+| Static IR drop, tile / top share | 0.4% / 2.0% | tile 0.412% (VSS) at 35.8 mW; top open | whole `signoff` run of each level |
+| Idle power | at most 18% of full load | tile 7.3% (2.60 of 35.78 mW); whole design open | `make measure-power` |
+| Partial-load power | at most 30% of full load | open | `make measure-power` |
+| Flops behind clock gates | at least 85% | tile 99.7% (final) | `make measure-gating` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
+| SLVT cells | at most 28% per level | tile 4.95% (final) | `make measure-slvt` |
+| Tile utilization | 52% | 50.5% (final, at the earlier outline) | `make measure-utilization` |
 | Top channels | at most 12 um | 10.368 um | `make top-floorplan` |
-| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 93.3%, 80% | `signoff --only mutants` (`runs/mutants.rst`) |
-| Mutants caught, top draw | 85% of 30, 70% of 20 control | 86.7%, 95% | `signoff --only mutants` (`runs/mutants.rst`) |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100%, 98.8% | `signoff --only coverage` |
+| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile |
+| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (RTL before freeze) | `signoff --only mutants` (`runs/mutants.rst`) |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4% (whole run); top 100%, 99.1% (before freeze) | `signoff` coverage check (`runs/mutants.rst`) |
 
 ## Layout of the repository
 
@@ -50,11 +58,12 @@ tree and routing, power, IR, the whole `signoff` run and the row in
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and the memory's simulation model |
+| `tb/` | top-level testbench, the memory's simulation model, reset and scan simulations |
 | `model/` | reference model and the generator of the directed cases |
-| `tests/` | model self-test and the directed cases |
+| `tests/` | model and measurement self-tests and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts |
+| `scripts/` | CI, sign-off driver, simulations, flat timing and measurements |
 | `signoff/` | sign-off configurations, limits and open items |
 | `runs/` | run table and records |
 
@@ -71,12 +80,20 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile flow through placement with the floorplan check,
+It runs the model's and the measurements' self-tests, the four-state reset
+simulation, `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the tile flow through placement with the floorplan check, and
 `signoff run --early` on the placed tile and on the top's netlist.
 
-Other targets: `make tile` and `make top` (through placement), `make
-tile-final` (the tile through scan stitching, clock tree, routing, fill and
-GDS), `make tile-views` (the tile's LEF and Liberty for the top), `make
-check-tile` and `make check-top` (floorplan and scan targets) and `make
-check-gating` (share of flops behind clock gates).
+`make signoff` builds both levels from a clean checkout to GDS (the tile
+first, then its views, then the top), runs `signoff` on each, the reset and
+scan shift simulations, flat timing and the measurements. It takes hours and
+runs outside CI.
+
+Other targets: `make tile-final` and `make top-final` (each level to GDS),
+`make tile-views` (the tile's LEF and Liberty for the top, one corner a
+session), `make check-tile` and `make check-top` (floorplan and scan
+targets), `make reset-sim`, `make scan-sim`, `make flat-timing` and
+`make measure` with its parts (`measure-slvt`, `measure-utilization`,
+`measure-channels`, `measure-gating`, `measure-sched`, `measure-power`,
+`measure-ir`). `BUILD=DIR` moves the build folder.
