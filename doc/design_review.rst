@@ -176,3 +176,37 @@ Second reading
        are dropped, and at equal offsets the lowest slot wins.
      - model cases ``combine_cut`` and ``combine_cut_flip``; bench
        ``+test=actions``
+
+Outcome of the layout runs
+--------------------------
+
+The findings whose test is a layout run were checked in the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - Id
+     - Outcome
+     - Run
+   * - R7
+     - Holds. The correction stages S5 to S7 are not among the ten worst pairs
+       of buses of the placed tile at SS (worst +28.4 ps, S0 to S1; tenth
+       +67.8 ps), and the routed tile's worst setup paths are port paths.
+     - ``make tile-place`` and the tile's sign-off slack check
+   * - R8
+     - Open. The top's registers are balanced 15 ps after the tiles'
+       registers (-17.9 ps at SS, +0.8 ps at FF after the tree), but at global
+       route the generator inputs miss setup by up to 19.9 ps and hold by
+       3.8 ps. The tile's 500 ps input budget leaves 50 ps for the top's port
+       buffer and band wire. Of the 19.9 ps, 15 ps is the tiles' lead, so the
+       buffer and wire take about 5 ps more than the budgets leave.
+     - ``make top-route`` report; flat timing is still to run
+   * - R13
+     - Holds. The eight memories in columns of three, three and two fit the
+       strip with their halos, and the top's floorplan check passes.
+     - ``make check-top`` on the placed top
+   * - R14
+     - Open by 0.012%. At the windowed full load of 35.8 mW, 1.7 times the
+       plan's 21.5 mW, the tile drops 0.412% on VSS against its 0.4% share.
+     - the tile's sign-off IR check
