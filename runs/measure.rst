@@ -396,3 +396,46 @@ Not run
   measure the targets. The power check has not run with the window, so the
   windowed shares are not measured.
 * ``make ci`` does not run ``tests/test_measure.py``.
+
+Windowed power of the frozen tile
+---------------------------------
+
+``python3 scripts/measure/power_ratios.py --run --cores 1`` on the frozen
+tile's final database, with the windows above (four power runs, two at a
+time, 75 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Workload
+     - Window
+     - Power of tile 0
+   * - workload
+     - ``test=workload``
+     - 2,914 ns
+     - 35.782 mW
+   * - idle
+     - ``test=idle``
+     - 2,487 ns
+     - 2.605 mW
+   * - loaded
+     - ``test=partial +ports=0,1``
+     - 2,487 ns
+     - 45.160 mW
+   * - disabled
+     - ``test=partial``
+     - 2,487 ns
+     - 0.472 mW
+
+::
+
+    measure idle_power tiles: 7.3% of full load (target at most 18%): pass
+    measure partial_power tiles: 32.5% of full load (target at most 30%): miss
+    measure idle_power: cannot run (build/fei_top/final.odb does not exist)
+
+The partial-load miss comes from the run, not yet from the design: its
+loaded tiles carry a word in every cycle and draw 45.2 mW, a quarter above
+the 35.8 mW of a tile at line rate. The partial run needs the workload's
+traffic on its loaded ports before this figure measures the target. The
+whole design, with the top's own cells, was not measured in this pass.

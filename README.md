@@ -42,7 +42,7 @@ measurements are open. Every miss stands in `signoff/pending`.
 | Setup and hold, top | no negative slack | open: -33.8 ps setup, -6.2 ps hold after the tree | `make top-cts` |
 | Static IR drop, tile / top share | 0.4% / 2.0% | tile 0.412% (VSS) at 35.8 mW; top open | whole `signoff` run of each level |
 | Idle power | at most 18% of full load | tile 7.3% (2.60 of 35.78 mW); whole design open | `make measure-power` |
-| Partial-load power | at most 30% of full load | open | `make measure-power` |
+| Partial-load power | at most 30% of full load | tiles 32.5% with the loaded ports above line rate (`runs/measure.rst`); whole design open | `make measure-power` |
 | Flops behind clock gates | at least 85% | tile 99.7% (final) | `make measure-gating` |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
 | SLVT cells | at most 28% per level | tile 4.95% (final) | `make measure-slvt` |
