@@ -128,3 +128,13 @@ given once the design is routed.
      -
      -
      - ``top_clock.rst``
+   * - top-route-1
+     - fei_top
+     - GDS, four router iterations, no ECO
+     - -81.0 (extracted)
+     - -105,592
+     - -63.4 (extracted, FF)
+     - 0
+     - 2,501
+     -
+     - ``top_route.rst``

@@ -53,3 +53,53 @@ to M4. That run was stopped, and a bounded run of four router iterations
 from the saved global route (``flow/scripts/route_detail.tcl``, 12 threads)
 gave the database that went on to fill, GDS and sign-off, with its router
 violations counted there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+     - Figures
+   * - route, detailed (bounded)
+     - about 40 min, 12 threads
+     - 9.2 GB
+     - 2,501 router violations after four iterations
+   * - final
+     - 679 s
+     - 6.5 GB
+     - fill, GDS with the tile's; extracted setup -81.0 ps (TNS -105.6 ns)
+       and hold -63.4 ps at FF (TNS -185.4 ns)
+
+With extracted parasitics of the unfinished route and the tile's final views
+(the tree was balanced to its tree-stage views), the worst setup paths are the
+generator inputs of ``u_tile4`` (-81.0 ps) and the worst hold paths run from
+the tiles to the top's ``scan_out`` ports (-63.4 ps). No ECO stage ran on the
+top. These figures are a first pass's, on a layout with router violations.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the two final netlists and their SPEF (one corner a
+session, 2 threads, 824 s and 7.1 GB at SS) read every driven net annotated
+and these worst setup slacks at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst setup (ps)
+   * - top to tile
+     - +30.7
+   * - tile to top
+     - +207.5
+   * - tile to tile
+     - +213.7
+   * - all, worst
+     - -78.3 (18 endpoints), ``mem_port[1]_reg`` into ``u_ram3``
+
+The generator inputs that the top's own analysis, with the tile's Liberty
+view, reads at -81.0 ps meet setup by 30.7 ps or more with the tile's
+netlist and parasitics in place. The view is that much more pessimistic on
+those arcs, and the cause is not yet traced. Flat timing finds the schedule
+memories' enables as the worst paths instead, on this unfinished route.
