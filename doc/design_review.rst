@@ -201,7 +201,10 @@ The findings whose test is a layout run were checked in the first full pass.
        3.8 ps. The tile's 500 ps input budget leaves 50 ps for the top's port
        buffer and band wire. Of the 19.9 ps, 15 ps is the tiles' lead, so the
        buffer and wire take about 5 ps more than the budgets leave.
-     - ``make top-route`` report; flat timing is still to run
+       Flat timing of both final netlists with their parasitics reads the
+       generator inputs at +30.7 ps of setup at SS and -34.1 ps of hold at
+       FF (2,115 endpoints), on a top routed for four router iterations.
+     - ``make top-route`` report, ``make flat-timing``
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, and the top's floorplan check passes.

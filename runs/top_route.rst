@@ -103,3 +103,9 @@ view, reads at -81.0 ps meet setup by 30.7 ps or more with the tile's
 netlist and parasitics in place. The view is that much more pessimistic on
 those arcs, and the cause is not yet traced. Flat timing finds the schedule
 memories' enables as the worst paths instead, on this unfinished route.
+
+At FF (933 s, 7.3 GB), hold reads -34.1 ps from the top to the tiles (2,115
+endpoints, the generator inputs), +7.8 ps from the tiles to the top and
++12.9 ps between tiles. The generator inputs thus have about 65 ps of window
+between setup (+30.7 ps) and hold (-34.1 ps) in flat timing, and the 15 ps
+lead of the tiles is not enough for their hold.
