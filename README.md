@@ -9,7 +9,7 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![placed strip](runs/img/fei_top_place.png)
+![placed strip, tiles grey, head orange, arbiter pink](runs/img/fei_top_place.png)
 
 ## Status
 
@@ -28,26 +28,28 @@ bench of commit `fe73b92`, in the runs named beside them (records in
 `signoff` run, which passes 23 checks and fails three: IR on VSS (0.412%
 against 0.4%), port-path slack (-0.4 ps setup, -7.0 ps hold at FF) and
 clocks (84 ps of port skew, 77 ps of clock slew at 12 pins). The top has
-been through its clock tree and is being routed; its sign-off run, flat
-timing across both levels, its scan shift simulation and the top's
-measurements are open. Every miss stands in `signoff/pending`.
+been through every stage to GDS, but its detailed route was stopped after
+four router iterations with 2,501 violations and no ECO ran on it; its
+whole `signoff` run and flat timing find the schedule memories' enables
+(-78.3 ps setup), the generator inputs (-34.1 ps hold across the hierarchy)
+and hold at the feedthrough outputs. Every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
 | Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
 | Tile size | planned 28,000 cells | 55,880 final (49,047 placed logic) | `make tile-final` (`runs/tile_route2.rst`) |
-| Top's own size | planned 10,000 cells | 15,833 after the tree, 8,889 of them port buffers | `make top-cts` (`runs/top_clock.rst`) |
+| Top's own size | planned 10,000 cells | 15,896 final, 8,889 of them port buffers | `make top-final` (`runs/top_route.rst`) |
 | Setup and hold, tile, both modes, SS and FF | no negative slack | setup -0.4 ps (2 outputs), hold -7.0 ps at FF (26 inputs) | whole `signoff` run (`runs/tile_route2.rst`) |
-| Setup and hold, top | no negative slack | open: -33.8 ps setup, -6.2 ps hold after the tree | `make top-cts` |
+| Setup and hold, top | no negative slack | setup -78.3 ps (memory enables), hold -52.5 ps, output hold -77.1 ps (`scan_out`); flat: -78.3 ps setup, -34.1 ps hold on the generator inputs | whole `signoff` run of the top, `make flat-timing` (`runs/top_route.rst`) |
 | Static IR drop, tile / top share | 0.4% / 2.0% | tile 0.412% (VSS) at 35.8 mW; top open | whole `signoff` run of each level |
 | Idle power | at most 18% of full load | tile 7.3% (2.60 of 35.78 mW); whole design open | `make measure-power` |
 | Partial-load power | at most 30% of full load | tiles 32.5% with the loaded ports above line rate (`runs/measure.rst`); whole design open | `make measure-power` |
-| Flops behind clock gates | at least 85% | tile 99.7% (final) | `make measure-gating` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% (final) | `make measure-gating` |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
-| SLVT cells | at most 28% per level | tile 4.95% (final) | `make measure-slvt` |
+| SLVT cells | at most 28% per level | tile 4.95%, top 10.41% (final) | `make measure-slvt` |
 | Tile utilization | 52% | 50.5% (final, at the earlier outline) | `make measure-utilization` |
-| Top channels | at most 12 um | 10.368 um | `make top-floorplan` |
+| Top channels | at most 12 um | 10.368 um (final) | `make measure-channels` |
 | Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile |
 | Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (RTL before freeze) | `signoff --only mutants` (`runs/mutants.rst`) |
 | Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4% (whole run); top 100%, 99.1% (before freeze) | `signoff` coverage check (`runs/mutants.rst`) |
