@@ -24,9 +24,10 @@ thread and write under ``SIM_BUILD`` (default ``build/sim``).
      - 1.0 GB
      - 24 chains, lengths 378 to 379, 0 mismatching bits
    * - ``make scan-sim SIM_LEVELS=fei_top``
-     - none
-     - none
-     - cannot run, ``build/fei_top/final.v`` is not written yet
+     - about 35 min (96 s compile)
+     - 7.6 GB
+     - 200 chains through the eight tiles and the top's own flops, lengths
+       100 to 380, 0 mismatching bits (first top pass)
 
 Either script exits with 1 on a failed check, a compile or simulator error, a
 time-out, a missing tool or input, or a run that ends before its last line.
