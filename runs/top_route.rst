@@ -109,3 +109,31 @@ endpoints, the generator inputs), +7.8 ps from the tiles to the top and
 +12.9 ps between tiles. The generator inputs thus have about 65 ps of window
 between setup (+30.7 ps) and hold (-34.1 ps) in flat timing, and the 15 ps
 lead of the tiles is not enough for their hold.
+
+Sign-off of the first top
+-------------------------
+
+``signoff run signoff/fei_top.toml -j 10 --record`` on this database, with
+the frozen tile's final views and GDS. These checks had finished when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, size, structure, equiv, design, crossings (8 of 8), bench,
+       placement, gatesim, coverage, rtl, grid, parasitics, corners, power,
+       mutants, exceptions, constrained, sdc, macros, ir
+   * - fail
+     - slack (setup -78.3 ps into the memories, hold -52.5 ps into the
+       arbiter, output hold -77.1 ps at ``scan_out``), electrical (one pin
+       at 0.380 ns of slew), clocks (clock slew 75 ps at TT at 31 pins),
+       lvs (103 shorts from the unfinished route)
+   * - not applicable
+     - rebuilt, frozen, antenna
+
+Every failure stands in ``signoff/pending``. The scan shift simulation of the
+top (``make scan-sim SIM_LEVELS=fei_top``) flushed 200 chains of 100 to 380
+flops through the eight tiles and the top with no mismatching bit.
