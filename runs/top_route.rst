@@ -137,3 +137,11 @@ record was written:
 Every failure stands in ``signoff/pending``. The scan shift simulation of the
 top (``make scan-sim SIM_LEVELS=fei_top``) flushed 200 chains of 100 to 380
 flops through the eight tiles and the top with no mismatching bit.
+
+The routing check then failed 30 of 34 items. Of the 2,505 violations that
+the router's checker lists, 2,496 lie between x 20 and 40 um and y 80 and
+110 um, in the gap between the first two memory columns where the head's
+logic meets the memories' pins. That spot, not the strip, is what the next
+pass's floorplan of the top region has to relieve. The top's IR check passed
+with a worst drop of 1.49% on VSS and 1.12% on VDD (its logs), against the
+top's share of 2.0%.
