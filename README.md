@@ -42,7 +42,7 @@ and hold at the feedthrough outputs. Every miss stands in `signoff/pending`.
 | Top's own size | planned 10,000 cells | 15,896 final, 8,889 of them port buffers | `make top-final` (`runs/top_route.rst`) |
 | Setup and hold, tile, both modes, SS and FF | no negative slack | setup -0.4 ps (2 outputs), hold -7.0 ps at FF (26 inputs) | whole `signoff` run (`runs/tile_route2.rst`) |
 | Setup and hold, top | no negative slack | setup -78.3 ps (memory enables), hold -52.5 ps, output hold -77.1 ps (`scan_out`); flat: -78.3 ps setup, -34.1 ps hold on the generator inputs | whole `signoff` run of the top, `make flat-timing` (`runs/top_route.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% | tile 0.412% (VSS) at 35.8 mW; top open | whole `signoff` run of each level |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.412% on VSS at 35.8 mW; top 1.49% on VSS | whole `signoff` run of each level (`runs/top_route.rst`) |
 | Idle power | at most 18% of full load | tile 7.3% (2.60 of 35.78 mW); whole design open | `make measure-power` |
 | Partial-load power | at most 30% of full load | tiles 32.5% with the loaded ports above line rate (`runs/measure.rst`); whole design open | `make measure-power` |
 | Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% (final) | `make measure-gating` |
