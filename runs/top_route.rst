@@ -145,3 +145,9 @@ logic meets the memories' pins. That spot, not the strip, is what the next
 pass's floorplan of the top region has to relieve. The top's IR check passed
 with a worst drop of 1.49% on VSS and 1.12% on VDD (its logs), against the
 top's share of 2.0%.
+
+The drc check (184 windows of the strip), levels and record had not finished
+after 80 minutes when this pass ended, so the top's run has no verdict line,
+no report.json and no row in runs/signoff.csv, and the summed IR script
+(``make measure-ir``) could not read the top's figure from it. These stay to
+be run.

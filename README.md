@@ -32,7 +32,8 @@ been through every stage to GDS, but its detailed route was stopped after
 four router iterations with 2,501 violations and no ECO ran on it; its
 whole `signoff` run and flat timing find the schedule memories' enables
 (-78.3 ps setup), the generator inputs (-34.1 ps hold across the hierarchy)
-and hold at the feedthrough outputs. Every miss stands in `signoff/pending`.
+and hold at the feedthrough outputs. Its drc, levels and record checks had
+not finished when this pass ended. Every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
