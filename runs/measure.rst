@@ -439,3 +439,19 @@ loaded tiles carry a word in every cycle and draw 45.2 mW, a quarter above
 the 35.8 mW of a tile at line rate. The partial run needs the workload's
 traffic on its loaded ports before this figure measures the target. The
 whole design, with the top's own cells, was not measured in this pass.
+
+Partial-load traffic
+--------------------
+
+The loaded ports of the partial run are now driven with ``invalid_pct`` 22,
+as in the workload run, instead of taking a word in every cycle. They still
+carry 2,500 words each, so the run takes 7,686 cycles and its window is 2,961
+to 6,126 ns (3,165 cycles, 2,487 before). An RTL copy of the bench with a
+counter between the two figures, not kept, was run with the sign-off seed. The
+two loaded ports took 2,470 and 2,492 words in the window (78.0% and 78.7%),
+the same with ``+ports=0,1``, and the workload's ports took 2,233 to 2,292 of
+2,914. ``signoff run --only bench -j 2`` passed 14 of 14 items on the tile
+(229 s) and 15 of 15 on the top (261 s), with ``cycles 7686, words in 5000,
+words out 5000, ring responses 46`` and ``BENCH PASS`` in both partial runs.
+The loaded and disabled power runs have not been repeated, so the 45.160 mW
+and the 32.5% share above still belong to the denser traffic.

@@ -805,8 +805,10 @@ module fei_tb;
     ring_wait();
     cycles(220);
     hold_data = 1;
-    back_to_back(loaded[0], 2500);
-    back_to_back(loaded[1], 2500);
+    foreach (loaded[i]) begin
+      stim[loaded[i]].invalid_pct = 22;
+      back_to_back(loaded[i], 2500);
+    end
     power_window(PORTS'(1 << loaded[0]) | PORTS'(1 << loaded[1]));
     drain();
     hold_data = 0;
