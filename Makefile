@@ -90,7 +90,7 @@ tile-stitch: tile-place
 	  $(call env,fei_tile,$(TILE)/place.odb,$(TILE)/stitch.odb) $(OPENROAD_RUN) flow/scripts/scan_stitch.tcl)
 
 tile-cts: tile-stitch
-	$(call stage,fei_tile,cts,$(TILE)/cts.odb,$(TILE)/stitch.odb flow/fei_tile/cts.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,cts,$(TILE)/cts.odb,$(TILE)/stitch.odb flow/fei_tile/cts.tcl flow/scripts/far_clock_pins.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/stitch.odb,$(TILE)/cts.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/cts.tcl)
 
 tile-route: tile-cts
@@ -106,13 +106,19 @@ tile-final: tile-eco
 	  $(call env,fei_tile,$(TILE)/eco.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/finish.tcl)
 
 # the tile's views for the top, one corner a session
-tile-views: tile-final
-	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE)/final.odb flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
-	  $(call env,fei_tile,$(TILE)/final.odb,) CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+# TILE_VIEW_STAGE=place writes them from the placed tile (same outline and
+# pins, estimated wires), which lets CI check the top's netlist without the
+# hours of the tile's routing; the top's layout takes them from final.
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_DB := $(TILE)/$(TILE_VIEW_STAGE).odb
+
+tile-views: tile-$(TILE_VIEW_STAGE)
+	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE_VIEW_DB),) CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE_VIEW_DB),) CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
+	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl $(TILE_CONFIG) $(COMMON),\
+	  $(call env,fei_tile,$(TILE_VIEW_DB),) CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
 
 # top, with the tile as a hardened macro
 TOP := $(BUILD)/fei_top
@@ -150,7 +156,7 @@ top-stitch: top-place
 	  $(call env,fei_top,$(TOP)/place.odb,$(TOP)/stitch.odb) $(OPENROAD_RUN) flow/scripts/scan_stitch.tcl)
 
 top-cts: top-stitch
-	$(call stage,fei_top,cts,$(TOP)/cts.odb,$(TOP)/stitch.odb flow/fei_top/cts.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,cts,$(TOP)/cts.odb,$(TOP)/stitch.odb flow/fei_top/cts.tcl flow/scripts/far_clock_pins.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/stitch.odb,$(TOP)/cts.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/cts.tcl)
 
 top-route: top-cts
@@ -167,10 +173,10 @@ top-final: top-eco
 
 # floorplan and scan checks
 check-tile:
-	$(TCLSH) scripts/check_floorplan.tcl fei_tile
+	$(TCLSH) scripts/check_floorplan.tcl fei_tile $(TILE)/place.odb
 
 check-top:
-	$(TCLSH) scripts/check_floorplan.tcl fei_top
+	$(TCLSH) scripts/check_floorplan.tcl fei_top $(TOP)/place.odb
 
 # share of flops behind clock gates, on the placed databases
 check-gating:

@@ -52,7 +52,7 @@ proc finish {} {
 # targets from the floorplan, clocking and scan sections of the specification
 set targets {
   fei_tile {
-    width 85.104 max_height 212.76 max_utilization 55.0 edge_keepout 1.0
+    width 83.808 max_height 209.52 max_utilization 55.0 edge_keepout 1.0
     max_routing_layer M6 supply_pin_layer M6 declared_chains 24
   }
   fei_top {

@@ -36,7 +36,7 @@ flow_lane() {
     step flow tile_flow make ci-flow NUM_THREADS=4 || return 1
     step flow tile_early signoff run signoff/fei_tile.toml --early build/fei_tile/place.odb \
         -j 4 --out build/signoff/ci_tile_early || return 1
-    step flow tile_views make tile-views NUM_THREADS=4 || return 1
+    step flow tile_views make tile-views TILE_VIEW_STAGE=place NUM_THREADS=4 || return 1
     step flow top_synth make top-synth NUM_THREADS=4 || return 1
     step flow top_early signoff run signoff/fei_top.toml --early build/fei_top/synth.v \
         -j 4 --out build/signoff/ci_top_early

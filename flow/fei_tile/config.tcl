@@ -1,5 +1,5 @@
 # floorplan
-set die_area {0 0 85.104 212.76}
+set die_area {0 0 83.808 209.52}
 set site asap7sc7p5t
 set tap_distance 25
 
@@ -18,11 +18,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 4.32
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 5.4
+set m6_strap_pitch 4.32
 set m6_strap_offset 0.513
 set supply_pin_layer M6
 
@@ -30,3 +30,13 @@ set supply_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# ECO margins (ps)
+# Sign-off times each corner alone and takes the input budgets' reference
+# register nearest that corner's mean arrival; the flow, with SS and FF
+# loaded together, takes the one nearest both means. In the first pass the
+# flow read hold at the inputs 8 ps better than sign-off (+1.1 against
+# -7.0 ps at FF) and an output 0.4 ps better in setup, so the ECO keeps more
+# in hand than that difference.
+set eco_setup_margin 10
+set eco_hold_margin 12

@@ -36,28 +36,9 @@ proc output_net {inst} {
   return NULL
 }
 
-# small delay buffers
-# The tree builder's delay chains are made of its root buffer, a BUFx16f,
-# which toggles about a sixth of the idle clock power. Every buffer of a
-# chain but the last drives only the next one, so it becomes a BUFx2, whose
-# delay into such a load is about the same.
-set small_buffer [[ord::get_db] findMaster [cell_name BUFx2 L]]
-set resized 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match delaybuf* [$inst getName]]} continue
-  set loads {}
-  foreach iterm [[output_net $inst] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [string match delaybuf* [[lindex $loads 0] getName]]} {
-    $inst swapMaster $small_buffer
-    incr resized
-  }
-}
-puts "clock tree: $resized delay buffers resized to [$small_buffer getName]"
-estimate_parasitics -placement
+# far clock pins
+source [file dirname [info script]]/../scripts/far_clock_pins.tcl
+buffer_far_clock_pins 30.0 20.0 [cell_name BUFx4 L]
 
 # latency balancing trimmed
 # The tree builder's delay chains put the registers with fewer clock gates
@@ -169,11 +150,41 @@ foreach chain $chains sinks $chain_sinks {
 puts "clock tree: $removed of the balancing's delay buffers removed from [llength $chains] chains"
 estimate_parasitics -placement
 
+# small delay buffers
+# The tree builder's delay chains are made of its root buffer, a BUFx16f,
+# which toggles about a sixth of the idle clock power. Every buffer of a
+# chain but the last drives only the next one, so it becomes a BUFx2, whose
+# delay into such a load is about the same. This runs after the trimming,
+# which takes buffers from a chain's end: run before it, the first pass left
+# a BUFx2 driving the schedule client's clock gate and two more loads
+# (117 ps of slew at SS).
+set small_buffer [[ord::get_db] findMaster [cell_name BUFx2 L]]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match delaybuf* [[lindex $loads 0] getName]]} {
+    $inst swapMaster $small_buffer
+    incr resized
+  }
+}
+puts "clock tree: $resized delay buffers resized to [$small_buffer getName]"
+estimate_parasitics -placement
+
 # port registers near the mean
 # Sign-off holds every register on a port path to within 50 ps of the mean
-# arrival. A port register clocked more than 42 ps early at SS gets buffers
-# of its own in front of its clock pin, about 12 ps each, to bring it within
-# 30 ps.
+# arrival. A port register clocked more than 42 ps late at SS sits behind a
+# chain of the balancing's delay buffers (the schedule client's output
+# registers were 84 ps late in the first pass): buffers are taken from the
+# upstream end of that chain, about 19 ps each, until its latest port
+# register is within 30 ps. A port register clocked more than 42 ps early
+# gets buffers of its own in front of its clock pin, about 12 ps each, to
+# bring it within 30 ps.
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -241,12 +252,88 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set port_clock_pins {}
 foreach inst [concat [dict values [registers_after $input_nets]] [dict values [registers_before $output_nets]]] {
-  dict set port_clock_pins "[string map {\\ {}} [$inst getName]]/CLK" 1
+  dict set port_clock_pins "[string map {\\ {}} [$inst getName]]/CLK" $inst
 }
-set arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-  dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners ss]]
+
+proc arrivals_ss {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return $arrivals
 }
+
+# the balancing's delay buffers on the clock path above a register, nearest
+# first
+proc chain_above {inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match delaybuf* [$driver getName]]} {
+      lappend chain $driver
+    } elseif {[llength $chain]} {
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+set late_removed 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [arrivals_ss]
+  set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set cuts {}
+  dict for {pin inst} $port_clock_pins {
+    if {![dict exists $arrivals $pin]} continue
+    set late [expr {[dict get $arrivals $pin] - $mean_ss}]
+    if {$late < 42} continue
+    set chain [chain_above $inst]
+    if {![llength $chain]} continue
+    set count [expr {min([llength $chain], int(ceil(($late - 30) / 19.0)))}]
+    set key [[lindex $chain 0] getName]
+    if {![dict exists $cuts $key] || [lindex [dict get $cuts $key] 0] < $count} {
+      dict set cuts $key [list $count $chain]
+    }
+  }
+  if {![dict size $cuts]} break
+  set doomed {}
+  dict for {key cut} $cuts {
+    lassign $cut count chain
+    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+      dict set doomed [$inst getName] $inst
+    }
+  }
+  dict for {name inst} $doomed {
+    set input [[$inst findITerm A] getNet]
+    set output [output_net $inst]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr late_removed
+  }
+  estimate_parasitics -placement
+}
+puts "clock tree: $late_removed delay buffers taken from the chains above late port registers"
+
+set arrivals [arrivals_ss]
 set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set delayed_pins 0
 set delay_buffers 0

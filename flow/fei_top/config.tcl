@@ -10,8 +10,9 @@ set margin_rows 2
 
 # memories, west to east
 set memory_columns {{0 1 2} {3 4 5} {6 7}}
-set memory_orients {MY R0 MY}
-set head_logic_width 20.0
+set memory_orients {MY MY MY}
+# the least gap beside a column's pins for the logic that meets them
+set head_logic_width 15.0
 set memory_pin_keepout 2.0
 
 # taps

@@ -53,6 +53,12 @@ foreach iterm [concat $tile_pins $memory_pins] {
 repair_clock_inverters
 clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+estimate_parasitics -placement
+
+# far clock pins
+# The first pass's ring-clock leaves reached 75 ps of slew at TT (31 pins).
+source [file dirname [info script]]/../scripts/far_clock_pins.tcl
+buffer_far_clock_pins 30.0 20.0 [cell_name BUFx4 L]
 
 # tile tree
 # The tile clock pins stand in a row just above the south band, one in each
@@ -139,6 +145,8 @@ proc ungated {inst} {
 }
 
 proc leaf_nets {} {
+  # arrivals are searched again after the far clock pins' buffers
+  sta::worst_slack_cmd max
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue

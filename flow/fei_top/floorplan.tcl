@@ -84,14 +84,27 @@ dict for {port inst} $tiles {
 }
 
 # memories in three columns centred on the tiles
-# the west column is mirrored so that its pins face the head logic beside the
-# middle column, and the east column is mirrored to face the logic at tile 0
+# Every column is mirrored, so that its pins face east into a gap of its own,
+# and the gaps share the room west of tile 0 equally. In the first pass the
+# middle column faced west, so that two columns' 834 pins met in one 20 um
+# gap, and 2,496 of the detailed route's 2,505 violations lay there.
 set middle [expr {$tile_bottom + $tile_height / 2.0}]
+set facing 0
+foreach orient $memory_orients {
+  if {$orient eq "MY"} {
+    incr facing
+  }
+}
+set room [expr {$tile_left - $core_left - $column_grid - [llength $memory_columns] * $memory_width}]
+set head_gap [expr {floor($room / $facing / $column_grid) * $column_grid}]
+if {$head_gap < $head_logic_width} {
+  stage_fail [format "floorplan: gaps of %.3f um beside the memory pins, under the %.1f um needed" $head_gap $head_logic_width]
+}
 set x [expr {$core_left + $column_grid}]
 set column_left {}
 foreach ports $memory_columns orient $memory_orients {
   lappend column_left $x
-  set x [expr {$x + $memory_width + ($orient eq "MY" ? $head_logic_width : 0.0)}]
+  set x [expr {$x + $memory_width + ($orient eq "MY" ? $head_gap : 0.0)}]
 }
 
 # the memory pins land on the shifted M4 tracks
@@ -107,7 +120,7 @@ foreach ports $memory_columns orient $memory_orients x $column_left {
     set y [expr {$y + $memory_height}]
   }
 }
-if {[lindex $column_left end] + $memory_width + $head_logic_width > $tile_left} {
+if {[lindex $column_left end] + $memory_width + $head_gap > $tile_left + 1e-6} {
   stage_fail "floorplan: the memory columns leave no room for the logic beside tile 0"
 }
 
@@ -169,6 +182,7 @@ puts $file [format "tile %.3f x %.3f um at a pitch of %.3f um, channels %.3f um"
   $tile_width $tile_height $tile_pitch [expr {$tile_pitch - $tile_width}]]
 puts $file [format "bands of %d rows (%.2f um) south and north, tiles at y %.3f um" \
   $band_rows [expr {$band_rows * $row_height}] $tile_bottom]
+puts $file [format "memory columns at x %s, gaps of %.3f um beside their pins" [join [lmap x $column_left {format %.3f $x}] {, }] $head_gap]
 puts $file "taps added in bare rows: $added"
 foreach port {0 1 2 3 4 5 6 7} {
   foreach inst [list [dict get $tiles $port] [dict get $memories $port]] {

@@ -23,7 +23,7 @@ check_constraints
 # better and slews up to a fifth lower than the routed wires, so the last
 # misses are repaired here on the extracted wires of each corner.
 read_extracted $flow_corners $stem.before.spef
-set before [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations]]
+set before [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations] [worst_slack ss min]]
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/eco.before.hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco.before.electrical.txt
 puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF, %d slew violations" {*}$before]
@@ -31,11 +31,14 @@ puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f
 # repair
 set snapshot [instance_snapshot]
 global_route -start_incremental
+# margins from the level's config, 5 ps where it sets none
+set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
 repair_design -slew_margin 10 -cap_margin 10
-if {[worst_slack ss max] < 5} {
-  repair_timing -setup -setup_margin 5 -verbose
+if {[worst_slack ss max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
@@ -52,7 +55,9 @@ global_route -end_incremental
 puts "eco: $changed_nets nets rerouted"
 
 utl::teeStringBegin
-set code [catch {detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+set bounded [info exists route_iterations]
+set iteration_limit [expr {$bounded ? [list -droute_end_iter $route_iterations] : {}}]
+set code [catch {detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iteration_limit} message]
 set log [utl::teeStringEnd]
 if {$code} {
   stage_fail "detailed routing failed: $message"
@@ -64,16 +69,19 @@ foreach line [split $log "\n"] {
 if {$violations eq ""} {
   stage_fail "detailed routing printed no violation count"
 }
-if {$violations} {
+if {$violations && !$bounded} {
   write_checkpoint $stem.drc.odb
   stage_fail "detailed routing ends with $violations violations, see $reports/eco.drc.rpt"
+}
+if {$violations} {
+  puts "eco: $violations violations left after $route_iterations router iterations, see $reports/eco.drc.rpt"
 }
 check_supplies
 write_checkpoint $output
 
 # after
 read_extracted $flow_corners $stem.spef
-set after [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations]]
+set after [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations] [worst_slack ss min]]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.txt
@@ -85,6 +93,7 @@ puts $file [format "%-32s %10s %10s" "" "before" "after"]
 foreach label {"setup wns at SS (ps)" "setup tns at SS (ps)" "hold wns at FF (ps)" "hold tns at FF (ps)"} first [lrange $before 0 3] second [lrange $after 0 3] {
   puts $file [format "%-32s %10.1f %10.1f" $label $first $second]
 }
+puts $file [format "%-32s %10.1f %10.1f" "hold wns at SS (ps)" [lindex $before 5] [lindex $after 5]]
 puts $file [format "%-32s %10d %10d" "slew violations" [lindex $before 4] [lindex $after 4]]
 puts $file [format "%-32s %10d" "nets rerouted" $changed_nets]
 puts $file [format "%-32s %10d" "detailed route violations" $violations]

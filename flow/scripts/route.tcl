@@ -92,8 +92,13 @@ check_supplies
 write_checkpoint [file rootname $output].global.odb
 
 # detailed route
+# A level may bound the router's iterations (route_iterations in its config).
+# The route is then written with the violations it has left, which route.txt
+# counts and sign-off judges.
+set bounded [info exists route_iterations]
+set iteration_limit [expr {$bounded ? [list -droute_end_iter $route_iterations] : {}}]
 utl::teeStringBegin
-set code [catch {detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+set code [catch {detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iteration_limit} message]
 set log [utl::teeStringEnd]
 if {$code} {
   stage_fail "detailed routing failed: $message"
@@ -105,9 +110,12 @@ foreach line [split $log "\n"] {
 if {$violations eq ""} {
   stage_fail "detailed routing printed no violation count"
 }
-if {$violations} {
+if {$violations && !$bounded} {
   write_checkpoint [file rootname $output].drc.odb
   stage_fail "detailed routing ends with $violations violations, see $reports/route.drc.rpt"
+}
+if {$violations} {
+  puts "route: $violations violations left after $route_iterations router iterations, see $reports/route.drc.rpt"
 }
 
 # the router's patches go with extraction, so the database is written first
@@ -148,6 +156,7 @@ puts $file [format "%-36s %10s %10s %10s" "" "global" "repaired" "extracted"]
 puts $file [format "%-36s %10.1f %10.1f %10.1f" "setup wns at SS (ps)" [lindex $before_repair 0] [lindex $after_repair 0] [worst_slack ss max]]
 puts $file [format "%-36s %10.1f %10.1f %10.1f" "setup tns at SS (ps)" [lindex $before_repair 1] [lindex $after_repair 1] [total_slack ss max]]
 puts $file [format "%-36s %10.1f %10.1f %10.1f" "hold wns at FF (ps)" [lindex $before_repair 2] [lindex $after_repair 2] [worst_slack ff min]]
+puts $file [format "%-36s %10s %10s %10.1f" "hold wns at SS (ps)" "" "" [worst_slack ss min]]
 puts $file ""
 foreach corner $flow_corners {
   set times [dict get $insertion $corner]
