@@ -14,6 +14,10 @@ set memory_orients {MY MY MY}
 # the least gap beside a column's pins for the logic that meets them
 set head_logic_width 15.0
 set memory_pin_keepout 2.0
+# clock tree: a memory's clock pin may come this much after the registers'
+# mean at SS (ps) before it is fed from higher up the tree; a late memory
+# clock takes hold buffers on the memory inputs
+set memory_clock_late 20
 
 # taps
 set tap_distance 25

@@ -169,6 +169,7 @@ set leaves [leaf_nets]
 # gets a buffer of the leaves' own size at its clock pin instead, fed from the
 # net that feeds the nearest leaf buffer, so it sits at a leaf's depth.
 set memory_buffers 0
+set memory_feeds {}
 foreach iterm $memory_pins {
   set memory [$iterm getInst]
   set box [$iterm getBBox]
@@ -206,6 +207,7 @@ foreach iterm $memory_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  lappend memory_feeds $iterm $buffer
   incr memory_buffers
   puts [format "clock tree: %s on %s from %s, %.1f um from that leaf buffer" \
     [$memory getName] [$master getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
@@ -263,6 +265,52 @@ proc tile_mean {corner} {
 proc latency_gap {corner} {
   return [expr {[tile_mean $corner] + [tile_insertion $corner] - [register_mean $corner]}]
 }
+
+# memory clock depth
+# Fed from the net above the nearest leaf, the memories' clock pins read 100
+# to 165 ps after the registers' mean at SS (925 to 985 ps against 819 ps),
+# since a buffer sits up to 106 um of wire from that net's driver. Their
+# inputs then took hold buffers, some on drivers shared with register paths,
+# which cost those paths their setup slack at global route. A memory more
+# than memory_clock_late after the mean is fed one level further up the
+# tree, while that brings it nearer the mean and stays below the clock port.
+proc memory_pin_arrival {iterm corner} {
+  return [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+}
+set memory_target [register_mean ss]
+set memory_moves 0
+foreach {iterm buffer} $memory_feeds {
+  set input [$buffer findITerm A]
+  set first [memory_pin_arrival $iterm ss]
+  set arrival $first
+  while {$arrival - $memory_target > $memory_clock_late} {
+    set net [$input getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set up [[$driver findITerm A] getNet]
+    if {$up eq "NULL" || [llength [$up getBTerms]]} break
+    $input disconnect
+    $input connect $up
+    estimate_parasitics -placement
+    set moved [memory_pin_arrival $iterm ss]
+    if {abs($moved - $memory_target) >= abs($arrival - $memory_target)} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+    incr memory_moves
+  }
+  puts [format "clock tree: %s clock pin %.1f ps at SS, %.1f ps before the depth pass, register mean %.1f ps" \
+    [[$iterm getInst] getName] $arrival $first $memory_target]
+}
+puts "clock tree: $memory_moves memory feeds moved one level up"
 
 # register trunk
 # The register tree's root stands in the top region, about 450 um of wire
