@@ -98,7 +98,7 @@ tile-route: tile-cts
 	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 tile-eco: tile-route
-	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_tile/eco_margins.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 tile-final: tile-eco
@@ -164,7 +164,7 @@ top-route: top-cts
 	  $(call env,fei_top,$(TOP)/cts.odb,$(TOP)/route.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 top-eco: top-route
-	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_top/eco_margins.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/route.odb,$(TOP)/eco.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 top-final: top-eco

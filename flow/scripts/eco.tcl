@@ -1,6 +1,12 @@
 source [file dirname [info script]]/common.tcl
 set level [flow_env LEVEL]
 source [file dirname [info script]]/../$level/config.tcl
+# the level's ECO margins, kept apart from its config so that changing them
+# reruns this stage alone
+set margins [file dirname [info script]]/../$level/eco_margins.tcl
+if {[file exists $margins]} {
+  source $margins
+}
 
 set sdc [flow_env SDC]
 set reports [flow_env REPORTS_DIR]

@@ -16,7 +16,7 @@ set_platform_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 utl::teeStringBegin
-set code [catch {detailed_route -output_drc $reports/route_detail.drc.rpt -droute_end_iter $iterations -verbose 1} message]
+set code [catch {detailed_route -output_drc $reports/route_detail.drc.rpt -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$code} {
   stage_fail "detailed routing failed: $message"
