@@ -384,14 +384,16 @@ the west and east edges.
 Strip
 ~~~~~
 
-With the tile outline of the first full pass (85.104 x 212.76 um) the strip
-is 861.408 x 226.8 um (3.8:1). The top region at the west end is about
-100 um wide and holds the ring and reset ports, the
-head, the arbiter and the eight memories in three columns of three, three and
-two, 126 um tall and about 50 um wide with their pins facing the logic. The
-tiles stand at a pitch of 95.472 um (94.176 um with the frozen outline), a multiple of the 0.432 um column grid so
+With the frozen tile outline (83.808 x 209.52 um) the strip is
+851.04 x 223.56 um (3.8:1). The top region at the west end is 103.248 um
+wide and holds the ring and reset ports, the head, the arbiter and the eight
+memories in three columns of three, three and two. Each memory is
+16.72 x 42 um and mirrored so that its pins face east, and each column is
+followed by a gap of 17.28 um of rows (17.664 um after the last) for the
+logic that meets its pins, so no two columns' pins share a gap. The tiles
+stand at a pitch of 94.176 um, a multiple of the 0.432 um column grid so
 that every tile pin meets the top's tracks, which leaves channels of
-10.368 um. Bands of rows about 6 um high run along the
+10.368 um. Bands of 22 rows (5.94 um) run along the
 south and north edges for the port buffers, and they are the only horizontal
 top-level routing outside the top region. Each ``gen{k}`` and ``pcs{k}`` port
 lies directly below or above the matching tile pin. The channels carry only

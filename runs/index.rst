@@ -138,3 +138,13 @@ given once the design is routed.
      - 2,501
      -
      - ``top_route.rst``
+   * - route-3
+     - fei_tile
+     - GDS at the frozen outline, after ECO
+     - +2.6 (extracted)
+     - 0
+     - +4.7 (extracted, FF)
+     - 0
+     - 0
+     - 8,792
+     - ``tile_route3.rst``
