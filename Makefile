@@ -94,11 +94,11 @@ tile-cts: tile-stitch
 	  $(call env,fei_tile,$(TILE)/stitch.odb,$(TILE)/cts.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/cts.tcl)
 
 tile-route: tile-cts
-	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/scripts/route.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/scripts/route.tcl $(wildcard flow/fei_tile/route_options.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 tile-eco: tile-route
-	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_tile/eco_margins.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_tile/eco_margins.tcl flow/fei_tile/route_options.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 tile-final: tile-eco
@@ -160,11 +160,11 @@ top-cts: top-stitch
 	  $(call env,fei_top,$(TOP)/stitch.odb,$(TOP)/cts.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/cts.tcl)
 
 top-route: top-cts
-	$(call stage,fei_top,route,$(TOP)/route.odb,$(TOP)/cts.odb flow/scripts/route.tcl constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,route,$(TOP)/route.odb,$(TOP)/cts.odb flow/scripts/route.tcl $(wildcard flow/fei_top/route_options.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/cts.odb,$(TOP)/route.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 top-eco: top-route
-	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_top/eco_margins.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_top/eco_margins.tcl flow/fei_top/route_options.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/route.odb,$(TOP)/eco.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 top-final: top-eco

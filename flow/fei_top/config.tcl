@@ -61,6 +61,11 @@ set bump_pitch 50.0
 set bump_pad 16.0
 
 # placement
-set place_density 0.55
+# At 0.55 the head's logic packed into the middle of the gap east of the
+# second memory column (x 50 to 70 um, y 80 to 120 um), and 4,558 of the
+# detailed router's 4,931 violations after its second iteration lay there,
+# on M2 to M4, while the top region's rows are 5.7% used. At 0.30 the same
+# logic takes almost twice the rows.
+set place_density 0.30
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -7,6 +7,10 @@ set margins [file dirname [info script]]/../$level/eco_margins.tcl
 if {[file exists $margins]} {
   source $margins
 }
+set route_options [file dirname [info script]]/../$level/route_options.tcl
+if {[file exists $route_options]} {
+  source $route_options
+}
 
 set sdc [flow_env SDC]
 set reports [flow_env REPORTS_DIR]
@@ -29,6 +33,7 @@ check_constraints
 # better and slews up to a fifth lower than the routed wires, so the last
 # misses are repaired here on the extracted wires of each corner.
 read_extracted $flow_corners $stem.before.spef
+read_flow_constraints $sdc
 set before [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations] [worst_slack ss min]]
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $reports/eco.before.hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco.before.electrical.txt
@@ -87,6 +92,7 @@ write_checkpoint $output
 
 # after
 read_extracted $flow_corners $stem.spef
+read_flow_constraints $sdc
 set after [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min] [total_slack ff min] [slew_violations] [worst_slack ss min]]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco.hold.txt

@@ -107,6 +107,7 @@ set ::clock_tree_built 1
 read_flow_constraints $sdc
 check_constraints
 read_extracted $flow_corners $stem.spef
+read_flow_constraints $sdc
 
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

@@ -1,6 +1,12 @@
 source [file dirname [info script]]/common.tcl
 set level [flow_env LEVEL]
 source [file dirname [info script]]/../$level/config.tcl
+# the level's router bounds, kept apart from its config so that changing
+# them reruns the routing stages alone
+set route_options [file dirname [info script]]/../$level/route_options.tcl
+if {[file exists $route_options]} {
+  source $route_options
+}
 
 set sdc [flow_env SDC]
 set reports [flow_env REPORTS_DIR]
@@ -50,6 +56,13 @@ if {$overflow} {
   stage_fail "global routing leaves an overflow of $overflow"
 }
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, under the parasitics loaded then. A
+# register picked under one set of parasitics can sit far from the mean under
+# the next (on the top, 870 ps against a mean of 694 ps at SS once global
+# route replaced the placement estimates), so the SDC is read again after
+# each new set of parasitics, here and in the later stages.
+read_flow_constraints $sdc
 set before_repair [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min]]
 
 # repair on global-route parasitics
@@ -60,6 +73,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_flow_constraints $sdc
 repair_timing -setup -setup_margin 10 -verbose
 # a hold pass stops on the paths that need several buffers, and a second
 # pass takes them further
@@ -75,6 +89,7 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 
 estimate_parasitics -global_routing
+read_flow_constraints $sdc
 set after_repair [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min]]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route.global.setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route.global.hold.txt
@@ -92,7 +107,8 @@ check_supplies
 write_checkpoint [file rootname $output].global.odb
 
 # detailed route
-# A level may bound the router's iterations (route_iterations in its config).
+# A level may bound the router's iterations (route_iterations in its
+# route_options.tcl).
 # The route is then written with the violations it has left, which route.txt
 # counts and sign-off judges.
 set bounded [info exists route_iterations]
@@ -123,6 +139,7 @@ write_checkpoint $output
 
 # summary on extracted parasitics
 read_extracted $flow_corners [file rootname $output].spef
+read_flow_constraints $sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
