@@ -62,3 +62,48 @@ margin, inserted 2,520 hold buffers and stopped when its incremental global
 route met congestion (GRT-0232); the pass above used 6 ps.
 
 .. image:: img/fei_tile_place.png
+
+Sign-off of the tile at the frozen outline
+------------------------------------------
+
+``signoff run signoff/fei_tile.toml -j 6 --record`` on this pass's final
+database (``build/signoff/fei_tile``, 24 minutes). The check failures were
+IR, clocks and slack, and for IR, clocks and output setup only because
+their pending rows no longer had anything to cover: the tile now drops
+0.254% (1.78 mV) at 36.0 mW of windowed full load against 0.4%, its port
+skew is 49.2 ps and its worst clock slew 33.6 ps. Those rows were removed,
+and a second whole run (``-j 4``, 33 minutes) ends::
+
+    SIGNOFF OPEN fei_tile (not signed off): 25 passed; open: slack
+
+Slack is open on hold alone: -3.4 ps at FF from ``gen_data[23]`` to
+``datapath.s0_data[23]_reg`` (40 of 18,360 endpoints, both modes), where the
+ECO report read +4.7 ps. Setup is +2.6 ps at SS. Both runs passed drc (0
+violations), lvs, gatesim, equiv, rtl, bench, power, electrical, routing,
+crossings, grid, sdc, exceptions, constrained and corners; mutants caught 30
+of 30 and 18 of 20 control (survivors 103 and 108, as in
+``runs/mutants.rst``), coverage 100% of lines and 99.4% of branches.
+
+The project's own scripts on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make measure-utilization``
+     - 51.9% (8,713.5 um2 of cells and 78.5 um2 of taps in 16,930.5 um2):
+       pass
+   * - ``slvt_share.tcl`` on the tile
+     - 4.56% of 55,423 cells: pass
+   * - ``gated_flops.py`` on the tile
+     - 99.7% of 9,105 flops: pass
+   * - ``make measure-power`` (tile runs; the top had no final database)
+     - workload 35.999 mW over 2,914 ns, idle 2.706 mW (7.5%), tile 0 loaded
+       36.310 mW and disabled 0.505 mW over 3,165 ns of the partial run, so
+       two loaded and six disabled tiles draw 26.3% of eight at full load:
+       both pass
+   * - ``make scan-sim SIM_LEVELS=fei_tile``
+     - 24 chains of 379 or 380 flops, 10,671 bits compared, 0 mismatches
+   * - ``make reset-sim``
+     - 251,841 checks, 0 failures

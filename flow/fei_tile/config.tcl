@@ -31,12 +31,4 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 
-# ECO margins (ps)
-# Sign-off times each corner alone and takes the input budgets' reference
-# register nearest that corner's mean arrival; the flow, with SS and FF
-# loaded together, takes the one nearest both means. In the first pass the
-# flow read hold at the inputs 8 ps better than sign-off (+1.1 against
-# -7.0 ps at FF) and an output 0.4 ps better in setup, so the ECO keeps more
-# in hand than that difference.
-set eco_setup_margin 10
-set eco_hold_margin 12
+# ECO margins: eco_margins.tcl, an input of the ECO stage alone
