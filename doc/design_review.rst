@@ -207,9 +207,13 @@ The findings whose test is a layout run were checked in the first full pass.
      - ``make top-route`` report, ``make flat-timing``
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
-       strip with their halos, and the top's floorplan check passes.
+       strip with their halos, each column's pins facing east into a gap of
+       17.28 um of its own, and the top's floorplan check passes on the
+       placed top of the second pass (851.04 x 223.56 um).
      - ``make check-top`` on the placed top
    * - R14
-     - Open by 0.012%. At the windowed full load of 35.8 mW, 1.7 times the
-       plan's 21.5 mW, the tile drops 0.412% on VSS against its 0.4% share.
+     - Holds at the frozen outline, with M5 and M6 straps at 4.32 um: at
+       the windowed full load of 36.0 mW, 1.7 times the plan's 21.5 mW, the
+       tile drops 0.254% against its 0.4% share. The first pass, with straps
+       at 5.4 um, dropped 0.412% on VSS.
      - the tile's sign-off IR check
