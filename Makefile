@@ -164,7 +164,7 @@ top-route: top-cts
 	  $(call env,fei_top,$(TOP)/cts.odb,$(TOP)/route.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 top-eco: top-route
-	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_top/eco_margins.tcl flow/fei_top/route_options.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,eco,$(TOP)/eco.odb,$(TOP)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_top/eco_margins.tcl flow/fei_top/route_options.tcl flow/fei_top/eco_clock.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/route.odb,$(TOP)/eco.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 top-final: top-eco

@@ -42,6 +42,11 @@ puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f
 # repair
 set snapshot [instance_snapshot]
 global_route -start_incremental
+# a level's own clock balance on the extracted parasitics
+set clock_balance [file dirname [info script]]/../$level/eco_clock.tcl
+if {[file exists $clock_balance]} {
+  source $clock_balance
+}
 # margins from the level's config, 5 ps where it sets none
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
 set hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]
@@ -49,7 +54,11 @@ repair_design -slew_margin 10 -cap_margin 10
 if {[worst_slack ss max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+# the resizer stops with an error once it reaches its buffer limit; the
+# buffers it placed stay, and the hold it leaves is reported below
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
