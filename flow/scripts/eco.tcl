@@ -73,6 +73,11 @@ global_connect
 set changed_nets [destroy_changed_wires $snapshot]
 global_route -end_incremental
 puts "eco: $changed_nets nets rerouted"
+# With the guides of the incremental route, the top's detailed router lost
+# 202 nets at the tiles' channel pins that the ECO had not touched
+# (DRT-0206, "pin not visited" after its first iteration), so every net
+# gets fresh guides from a whole global route before detailed routing.
+global_route -congestion_iterations 50
 
 utl::teeStringBegin
 set bounded [info exists route_iterations]

@@ -1,0 +1,77 @@
+Top to GDS, second pass
+=======================
+
+The top on the frozen tile of ``tile_route3.rst``, with its final views
+(LEF and one Liberty a corner, each written in a session of its own), with
+``make top-final NUM_THREADS=8`` in the same build folder as the tile. The
+flow changed during the pass, each change from a report of this pass or of a
+probe run on the tile's tree-stage views (``BUILD`` of its own):
+
+* memory columns mirrored so that each column's pins face east into a gap
+  of its own (17.28 um);
+* each memory's clock fed from higher up the register tree until its pin
+  comes within 20 ps of the registers' mean (commit ``7a9373f``): in the
+  probe, the pins read 925 to 985 ps at SS against a mean of 819 ps, and
+  setup at global route read -135.7 ps on register paths slowed by the
+  memory inputs' hold buffers; after it, +1.0 ps;
+* placement density 0.30 instead of 0.55 (commit ``ace0988``): in the
+  probe, 4,558 of the router's 4,931 violations after its second iteration
+  lay in the head's logic packed into the gap east of the second memory
+  column; in this pass the router started from 3,751 violations and ended
+  its twelfth iteration with 15;
+* the SDC read again after each new set of parasitics (commit ``ace0988``):
+  the register that the port budgets count from, picked under placement
+  estimates, sat at 870 ps against a mean of 694 ps at SS on the global
+  route, and this pass's first global route read -78 ps of setup on the
+  generator inputs and -57 ps of hold on the outputs; read again, +22.1 ps
+  and -1.2 ps after repair;
+* the top's clock balanced against its tiles on extracted parasitics in
+  the ECO stage (commit ``7cd8db1``), and a whole global route before the
+  ECO's detailed routing (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+     - Figures
+   * - pdn
+     - 137 s
+     - 1.9 GB
+     -
+   * - place
+     - 196 s
+     - 2.7 GB
+     - 13,940 own cells (8,889 port buffers); region 5.7% used; setup
+       +50.9 ps at SS; ``make check-top`` passes
+   * - stitch
+     - 126 s
+     - 2.6 GB
+     - the top's own chains
+   * - cts
+     - 922 s
+     - 3.1 GB
+     - 559 hold buffers, six delay buffers before the registers, memory
+       clock pins 646.5 to 712.1 ps at SS against a register mean of
+       656.9 ps; setup +37.7 ps at SS, hold +6.7 ps at FF
+   * - route
+     - 1,704 s
+     - 10.3 GB
+     - no overflow; setup +22.1 ps and hold -1.2 ps after repair on the
+       global route; 15 router violations after 12 iterations (3,751 after
+       the first); extracted setup -30.0 ps at SS (one memory write-data
+       register), hold -55.9 ps at FF (generator inputs)
+
+On extracted parasitics the top's register tree read 574.8 ps at SS
+(mean), against 691.3 ps on the global route, and the tree stage had
+balanced it against the tile view's clock tree paths (282 to 419 ps at SS),
+while the tile's own registers sit at 435 to 538 ps: so the top's registers
+came about 150 ps ahead of the tiles' at FF, and the generator inputs missed
+hold. The ECO stage's clock balance added five buffers to the delay chain:
+hold into the tiles -21.4 ps, out of them +13.1 ps, setup into them
++7.7 ps before repair. Its hold repair then found 25 endpoints and inserted
+38 hold buffers, but its detailed router, on the guides of the incremental
+global route, stopped after its first iteration with DRT-0206 on 202 nets
+at the tiles' channel pins that the ECO had not touched. The ECO stage now
+runs a whole global route before detailed routing.
