@@ -73,5 +73,39 @@ hold into the tiles -21.4 ps, out of them +13.1 ps, setup into them
 +7.7 ps before repair. Its hold repair then found 25 endpoints and inserted
 38 hold buffers, but its detailed router, on the guides of the incremental
 global route, stopped after its first iteration with DRT-0206 on 202 nets
-at the tiles' channel pins that the ECO had not touched. The ECO stage now
-runs a whole global route before detailed routing.
+at the tiles' channel pins that the ECO had not touched. A whole global route
+before the detailed router ended the same way, so the ECO stage now takes
+off every signal wire of a level that holds hardened blocks and routes it
+again whole; that run is the one below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+     - Figures
+   * - eco
+     - 1,759 s
+     - 10.1 GB
+     - five delay buffers added before the registers, 38 hold buffers;
+       12 router violations after 12 iterations (3,933 after the first);
+       setup -42.9 ps at SS (TNS -76.5 ps), hold +2.4 ps at FF, no slew
+       violation
+   * - final
+     - 497 s
+     - 6.4 GB
+     - 15,330 cells; fill and GDS with the tile's
+
+The worst setup paths after the ECO run from ``mem_port[1]_reg`` to
+``mem_wdata[45]_reg`` (-42.9 ps, the write data's select with its fanout)
+and from the generator inputs into the tiles (-7.1 ps at ``gen7_data[71]``).
+Of the 12 router violations, five lie on M4 at the east edge of the memory
+columns where two memories of a column abut (y 90.78, 111.756 and
+132.78 um), between the pins at the edge of one memory and the next, and
+seven on M3 in the gap east of the second column (x 54 to 55 um, y 95 to
+105 um).
+
+The project's measurements on the final top: ``make measure-channels``
+10.368 um (pass), SLVT 2.38% of 15,314 cells (pass), 86.8% of 933 flops
+behind clock gates (pass).

@@ -73,11 +73,30 @@ global_connect
 set changed_nets [destroy_changed_wires $snapshot]
 global_route -end_incremental
 puts "eco: $changed_nets nets rerouted"
-# With the guides of the incremental route, the top's detailed router lost
-# 202 nets at the tiles' channel pins that the ECO had not touched
-# (DRT-0206, "pin not visited" after its first iteration), so every net
-# gets fresh guides from a whole global route before detailed routing.
-global_route -congestion_iterations 50
+# On the top, the detailed router started from the routed wires lost 202
+# nets at the tiles' channel pins that the ECO had not touched (DRT-0206,
+# "pin not visited" after its first iteration), with the guides of the
+# incremental global route and with those of a whole one alike. A level
+# that holds hardened blocks is therefore routed again whole: every signal
+# wire is taken off and the nets get fresh guides from a whole global route.
+set blocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] eq "fei_tile"} {
+    incr blocks
+  }
+}
+if {$blocks} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $blocks hardened blocks, the wires of all $cleared routed nets taken off"
+  global_route -congestion_iterations 50
+}
 
 utl::teeStringBegin
 set bounded [info exists route_iterations]
