@@ -109,3 +109,50 @@ seven on M3 in the gap east of the second column (x 54 to 55 um, y 95 to
 The project's measurements on the final top: ``make measure-channels``
 10.368 um (pass), SLVT 2.38% of 15,314 cells (pass), 86.8% of 933 flops
 behind clock gates (pass).
+
+Sign-off and the project's scripts on the second top
+----------------------------------------------------
+
+``signoff run signoff/fei_top.toml -j 10 --record`` on this pass's final
+database (``build/signoff/fei_top``), with the tile's final views. Checks
+as they reported, the drc check still running when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, equiv, structure, design, bench, crossings, gatesim,
+       coverage, placement, rtl, grid, corners, macros, power, mutants,
+       exceptions, constrained, sdc, ir
+     - pass
+   * - slack
+     - setup -42.9 ps at SS, ``mem_port[1]_reg`` to ``mem_wdata[45]_reg``
+       (15 of 8,186 endpoints); hold and output hold pass, and their
+       pending rows were removed
+   * - electrical, lvs
+     - pass but for their pending rows (slew at one pin, shorts), which no
+       longer had anything to cover and were removed
+   * - clocks
+     - port skew 92.7 ps at SS (``u_core_reset.first_stage`` at 759 ps
+       against a mean of 666 ps), 76.5 ps at TT, 67.1 ps at FF; the clock
+       slew row passes and was removed
+   * - routing
+     - open on its pending row: the 12 router violations
+
+Flat timing (``make flat-timing``, each corner in a session of its own):
+setup -42.9 ps at SS (8 endpoints; top to tile -35.5 ps, tile to top
++248.4 ps, tile to tile +260.7 ps) and hold -33.6 ps at FF (2,703
+endpoints; top to tile, worst ``sched_entry[551]_reg`` into
+``u_tile0/sched_out_entry[39]_reg``, tile to top +25.4 ps, tile to tile
++12.8 ps). Flat, the top's register clocks that path at 357.1 ps and the
+tile's at 471.0 ps at FF.
+
+``make scan-sim SIM_LEVELS=fei_top``: 200 chains of 100 to 380 flops
+(the top's own and the tiles' through them), 91,076 bits compared, 0
+mismatches. ``make measure-power`` with the top's three power runs: the
+top's own cells draw 6.138 mW at full load, 1.043 mW idle and 2.371 mW in
+the partial run, and the whole design is at 7.7% of full load idle and
+26.5% in the partial run, both passing. The script takes the top's own
+cells alone from the top's report, since that report counts each tile and
+each memory as a macro; the memories' own power is not in these figures.
