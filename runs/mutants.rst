@@ -160,3 +160,24 @@ three:
 
 The design and bench checks were run on the top with the changed bench and
 pass. The gate-level simulation was not run with it at either level.
+
+Top draw on the frozen RTL
+--------------------------
+
+The whole sign-off run of the second top pass (``runs/top_route2.rst``)
+drew 31 mutants of any kind and 25 of control logic. Of the first, 24 were
+caught, 3 hung the bench (counted as caught by the check), 1 was
+equivalent and 3 survived; of the control draw, 20 were caught, 3 were
+equivalent and 2 were set aside. The check passes. The survivors are
+listed here as misses, and none has a better test yet:
+
+* 3: ``rtl/fei_arbiter.sv:172``, bit 0 of a constant inverted in the reset
+  branch of ``u_arbiter.fetch_valid``. No run of the bench looks at the
+  arbiter's fetch in the first cycle after reset.
+* 5: ``rtl/fei_crc.sv:223``, ``s2_load`` stuck at 1 in tile 3's CRC, the
+  same change as the tile draw's survivor 103, which has not been shown to
+  differ at the ports.
+* 24: ``rtl/fei_reset_sync.sv:20``, the clock of
+  ``u_core_reset_at_ring.second_stage`` inverted. The synchronized reset
+  then leaves half a ring cycle earlier, which no run of the bench can tell
+  from the original.

@@ -114,8 +114,14 @@ Sign-off and the project's scripts on the second top
 ----------------------------------------------------
 
 ``signoff run signoff/fei_top.toml -j 10 --record`` on this pass's final
-database (``build/signoff/fei_top``), with the tile's final views. Checks
-as they reported, the drc check still running when this was written:
+database (``build/signoff/fei_top``), with the tile's final views. 62
+minutes; drc alone took 60 of them, over 396 of the die's windows. It
+ends::
+
+    SIGNOFF FAIL fei_top (not signed off): 23 passed; failed: lvs, slack,
+    clocks, electrical; open: routing, levels
+
+Levels is open because the tile's own report says OPEN. The checks:
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +129,17 @@ as they reported, the drc check still running when this was written:
    * - Check
      - Result
    * - lock, size, equiv, structure, design, bench, crossings, gatesim,
-       coverage, placement, rtl, grid, corners, macros, power, mutants,
-       exceptions, constrained, sdc, ir
+       placement, rtl, grid, corners, macros, power, exceptions,
+       constrained, sdc, drc, goals
      - pass
+   * - ir
+     - pass, 1.573% (11.0 mV); with the tile's 0.254%, ``make measure-ir``
+       gives 2.284% at 1.25 times full load against 3% (pass)
+   * - mutants
+     - pass, 90% of the draw and 100% of the control draw; three survivors
+       listed in ``runs/mutants.rst``
+   * - coverage
+     - pass, 100% of lines and 99.3% of branches
    * - slack
      - setup -42.9 ps at SS, ``mem_port[1]_reg`` to ``mem_wdata[45]_reg``
        (15 of 8,186 endpoints); hold and output hold pass, and their
@@ -134,9 +148,10 @@ as they reported, the drc check still running when this was written:
      - pass but for their pending rows (slew at one pin, shorts), which no
        longer had anything to cover and were removed
    * - clocks
-     - port skew 92.7 ps at SS (``u_core_reset.first_stage`` at 759 ps
-       against a mean of 666 ps), 76.5 ps at TT, 67.1 ps at FF; the clock
-       slew row passes and was removed
+     - port skew up to 100.8 ps; in the functional mode 92.7 ps at SS
+       (``u_core_reset.first_stage`` at 759 ps against a mean of 666 ps),
+       76.5 ps at TT, 67.1 ps at FF; clock slew 51.6 ps, so its row was
+       removed
    * - routing
      - open on its pending row: the 12 router violations
 

@@ -19,35 +19,40 @@ The tile outline that 52% utilization gives from the frozen tile's measured
 cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
 851.04 x 223.56 um (specification, Floorplan).
 
-The design is **not signed off**. The tile's figures come from the flow of
-commit `2290fba` at the frozen outline (`runs/tile_route3.rst`): it has been
-through every stage to GDS and through the whole `signoff` run, which ends
-SIGNOFF OPEN with 25 checks passing and one open, slack, on hold at the
-generator inputs (-3.4 ps at FF, 40 endpoints), listed in
-`signoff/pending`. The top's figures below still come from its first pass
-(flow of commit `9edc8f1`, `runs/top_route.rst`), whose detailed route was
-stopped after four router iterations with 2,501 violations; its second pass
-on the frozen tile is running. Every miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels have been through every
+stage to GDS at the frozen outline and through the whole `signoff` run,
+built with the make stages that `make signoff` runs (`make tile-views`,
+then `make top-final`) in one build folder; `make signoff` itself has not
+been run from a clean checkout on this flow. The tile's figures come from
+the flow of commit `2290fba` (`runs/tile_route3.rst`): SIGNOFF OPEN, 25
+checks passing and slack open on hold at the generator inputs (-3.4 ps at
+FF, 40 endpoints). The top's come from the flow of commit `cde652c` on that
+tile (`runs/top_route2.rst`): setup misses by 42.9 ps on one memory
+write-data path, port skew at the top's 12 port registers is up to
+100.8 ps, 12
+router violations are left after a bounded detailed route, and flat timing
+across the hierarchy finds hold misses into the tiles (-33.6 ps) that the
+view-based sign-off does not see. Every miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
 | Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
 | Tile size | planned 28,000 cells | 55,423 final (48,948 placed logic) | `make tile-final` (`runs/tile_route3.rst`) |
-| Top's own size | planned 10,000 cells | 15,896 final, 8,889 of them port buffers | `make top-final` (`runs/top_route.rst`) |
+| Top's own size | planned 10,000 cells | 15,330 final, 8,889 of them port buffers | `make top-final` (`runs/top_route2.rst`) |
 | Setup and hold, tile, both modes, SS and FF | no negative slack | setup +2.6 ps, hold -3.4 ps at FF (40 inputs) | whole `signoff` run (`runs/tile_route3.rst`) |
-| Setup and hold, top | no negative slack | setup -78.3 ps (memory enables), hold -52.5 ps, output hold -77.1 ps (`scan_out`); flat: -78.3 ps setup, -34.1 ps hold on the generator inputs | whole `signoff` run of the top, `make flat-timing` (`runs/top_route.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.254% at 36.0 mW (`runs/tile_route3.rst`); top 1.49% on VSS (`runs/top_route.rst`) | whole `signoff` run of each level |
-| Idle power | at most 18% of full load | tile 7.5% (2.71 of 36.00 mW); whole design open | `make measure-power` (tile runs of `runs/tile_route3.rst`) |
-| Partial-load power | at most 30% of full load | tiles 26.3% (two loaded at 36.31 mW, six disabled at 0.51 mW); whole design open | `make measure-power` (tile runs of `runs/tile_route3.rst`) |
-| Flops behind clock gates | at least 85% | tile 99.7% (`runs/tile_route3.rst`), top 86.8% (`runs/top_route.rst`) | `make measure-gating` |
+| Setup and hold, top | no negative slack | setup -42.9 ps (one memory write-data path, 15 endpoints), hold met; flat: setup -42.9 ps, hold -33.6 ps into the tiles | whole `signoff` run of the top, `make flat-timing` (`runs/top_route2.rst`) |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.254%, top 1.573%; both at 1.25 times full load 2.284% | whole `signoff` run of each level, `make measure-ir` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
+| Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
+| Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
-| SLVT cells | at most 28% per level | tile 4.56% (`runs/tile_route3.rst`), top 10.41% (`runs/top_route.rst`) | `make measure-slvt` |
+| SLVT cells | at most 28% per level | tile 4.56%, top 2.38% | `make measure-slvt` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
 | Tile utilization | 52% | 51.9% (final, frozen outline) | `make measure-utilization` (`runs/tile_route3.rst`) |
-| Top channels | at most 12 um | 10.368 um (final) | `make measure-channels` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels` (`runs/top_route2.rst`) |
 | Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile (`runs/tile_route3.rst`) |
-| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (RTL before freeze) | `signoff --only mutants` (`runs/mutants.rst`) |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4% (`runs/tile_route3.rst`); top 100%, 99.1% (before freeze, `runs/mutants.rst`) | `signoff` coverage check |
+| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed) | whole `signoff` run of the top (`runs/top_route2.rst`, `runs/mutants.rst`) |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
 
 ## Layout of the repository
 
