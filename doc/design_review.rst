@@ -195,16 +195,19 @@ The findings whose test is a layout run were checked in the first full pass.
        +67.8 ps), and the routed tile's worst setup paths are port paths.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
-     - Open. The top's registers are balanced 15 ps after the tiles'
-       registers (-17.9 ps at SS, +0.8 ps at FF after the tree), but at global
-       route the generator inputs miss setup by up to 19.9 ps and hold by
-       3.8 ps. The tile's 500 ps input budget leaves 50 ps for the top's port
-       buffer and band wire. Of the 19.9 ps, 15 ps is the tiles' lead, so the
-       buffer and wire take about 5 ps more than the budgets leave.
-       Flat timing of both final netlists with their parasitics reads the
-       generator inputs at +30.7 ps of setup at SS and -34.1 ps of hold at
-       FF (2,115 endpoints), on a top routed for four router iterations.
-     - ``make top-route`` report, ``make flat-timing``
+     - Open. On the second pass, with the tile's final views, the top's
+       whole sign-off run meets hold at the generator inputs and the
+       outputs, and reads setup -7.1 ps on the generator inputs in the
+       flow's last report, after the ECO stage balanced the top's registers
+       against the tiles on extracted parasitics. Flat timing of both final
+       netlists with their parasitics reads -33.6 ps of hold at FF into the
+       tiles (2,703 endpoints) and -35.5 ps of setup at SS, with the top's
+       registers clocked 114 ps before the tile's at FF; the tile's view
+       gives clock tree paths of 282 to 419 ps at SS where the tile's own
+       registers sit at 435 to 538 ps. The gap between the views and flat
+       timing is not yet traced.
+     - whole ``signoff`` run of the top, ``make flat-timing``
+       (``runs/top_route2.rst``)
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

@@ -148,3 +148,13 @@ given once the design is routed.
      - 0
      - 8,792
      - ``tile_route3.rst``
+   * - top-route-2
+     - fei_top
+     - GDS, 12 router iterations, ECO routed again whole
+     - -42.9 (extracted)
+     - -77
+     - +2.4 (extracted, FF)
+     - 0
+     - 12
+     -
+     - ``top_route2.rst``
