@@ -171,3 +171,13 @@ the partial run, and the whole design is at 7.7% of full load idle and
 26.5% in the partial run, both passing. The script takes the top's own
 cells alone from the top's report, since that report counts each tile and
 each memory as a macro; the memories' own power is not in these figures.
+
+With the pending rows brought up to date, ``signoff run signoff/fei_top.toml
+--only lvs,electrical,clocks,slack,routing -j 8`` (29 minutes,
+``build/signoff/fei_top_recheck``) ends::
+
+    SIGNOFF PARTIAL fei_top (not signed off): 2 passed; open: routing,
+    slack, clocks
+
+so lvs and electrical pass, and every miss of the five stands in
+``signoff/pending``.
