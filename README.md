@@ -29,8 +29,7 @@ checks passing and slack open on hold at the generator inputs (-3.4 ps at
 FF, 40 endpoints). The top's come from the flow of commit `cde652c` on that
 tile (`runs/top_route2.rst`): setup misses by 42.9 ps on one memory
 write-data path, port skew at the top's 12 port registers is up to
-100.8 ps, 12
-router violations are left after a bounded detailed route, and flat timing
+100.8 ps, 12 router violations are left after a bounded detailed route, and flat timing
 across the hierarchy finds hold misses into the tiles (-33.6 ps) that the
 view-based sign-off does not see. A rerun of the checks that failed, with
 the pending rows brought up to date, leaves slack, clocks and routing open
