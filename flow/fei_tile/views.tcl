@@ -32,6 +32,12 @@ if {$clock_loads <= 64} {
 }
 
 # extracted once the tile is routed, estimated before
+# The extraction goes through a SPEF, as in every other stage and in
+# sign-off. Annotated straight from extract_parasitics, the routed tile's
+# clock nets read a third or less of the capacitance that the SPEF gives
+# (3.3 against 9.0 fF on the root net), one register's clock arrived at FF at
+# 195 ps against 263 ps, and the top read hold into the tiles 36 ps better
+# than flat timing did.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -40,7 +46,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $tile_views_dir/fei_tile_$corner.spef
+  read_extracted $corner $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
