@@ -6,10 +6,11 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 threads="${NUM_THREADS:-8}"
+# the tile's sign-off runs beside the top's flow with these jobs
+side_jobs="${SIDE_JOBS:-4}"
 logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs"
-failed=0
 
 step() {
     local name="$1"
@@ -20,20 +21,32 @@ step() {
     else
         echo "signoff_all: $name failed ($((SECONDS - start)) s), see $logs/$name.log"
         tail -n 5 "$logs/$name.log"
-        failed=$((failed + 1))
+        echo "$name" >>"$logs/failed"
     fi
 }
 
 # the flow stops at the first stage that fails, and the later steps then
 # fail on missing files, which is what they report
 step tile_flow make tile-final tile-views NUM_THREADS="$threads"
-step tile_signoff signoff run signoff/fei_tile.toml -j "$threads" --out build/signoff/fei_tile
+# the top's flow needs only the tile's views, so the tile's sign-off runs
+# beside it
+step tile_signoff signoff run signoff/fei_tile.toml -j "$side_jobs" --out build/signoff/fei_tile &
+side=$!
 step top_flow make top-final NUM_THREADS="$threads"
-step top_signoff signoff run signoff/fei_top.toml -j "$threads" --out build/signoff/fei_top
+wait "$side"
+# the simulations and flat timing read only the final databases, so they
+# run beside the top's sign-off; the measurements read both sign-off reports
+step top_signoff signoff run signoff/fei_top.toml -j "$threads" --out build/signoff/fei_top &
+side=$!
 step reset_sim make reset-sim
 step scan_sim make scan-sim
 step flat_timing make flat-timing
+wait "$side"
 step measure make measure
 
+failed=0
+if [ -f "$logs/failed" ]; then
+    failed=$(wc -l <"$logs/failed")
+fi
 echo "signoff_all: $failed steps failed"
 [ "$failed" -eq 0 ]

@@ -14,6 +14,11 @@ set memory_orients {MY MY MY}
 # the least gap beside a column's pins for the logic that meets them
 set head_logic_width 15.0
 set memory_pin_keepout 2.0
+# space between two memories of a column (um, a multiple of the M4 pitch):
+# abutted, the upper memory's lowest M4 pin stood 0.048 um above the lower
+# one's obstruction, and each of the five abutments kept an M4 spacing
+# violation after detailed routing
+set memory_stack_gap 0.96
 # clock tree: a memory's clock pin may come this much after the registers'
 # mean at SS (ps) before it is fed from higher up the tree; a late memory
 # clock takes hold buffers on the memory inputs

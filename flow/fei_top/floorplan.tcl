@@ -110,14 +110,14 @@ foreach ports $memory_columns orient $memory_orients {
 # the memory pins land on the shifted M4 tracks
 set pin_offset 0.060
 foreach ports $memory_columns orient $memory_orients x $column_left {
-  set y [expr {$middle - [llength $ports] * $memory_height / 2.0}]
+  set y [expr {$middle - ([llength $ports] * $memory_height + ([llength $ports] - 1) * $memory_stack_gap) / 2.0}]
   set y [expr {floor($y / 0.048) * 0.048 + fmod($track_offset(M4) - $pin_offset + 0.048, 0.048)}]
   foreach port $ports {
     set inst [dict get $memories $port]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $memory_height}]
+    set y [expr {$y + $memory_height + $memory_stack_gap}]
   }
 }
 if {[lindex $column_left end] + $memory_width + $head_gap > $tile_left + 1e-6} {

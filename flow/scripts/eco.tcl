@@ -71,7 +71,16 @@ global_connect
 # the wires of every net on a new, moved or resized cell are taken off first
 # and the detailed router routes them again.
 set changed_nets [destroy_changed_wires $snapshot]
-global_route -end_incremental
+# The incremental global route reroutes only those nets, around the wires
+# that stand. On the tile, once the flow read the SDC again on extracted
+# parasitics, the ECO's hold repair put 485 buffers at the generator inputs
+# and the incremental route of their nets stopped on congestion (GRT-0232);
+# the level is then routed again whole, as below.
+set whole_route 0
+if {[catch {global_route -end_incremental} message]} {
+  puts "eco: the incremental global route stopped ($message), so every net is routed again"
+  set whole_route 1
+}
 puts "eco: $changed_nets nets rerouted"
 # On the top, the detailed router started from the routed wires lost 202
 # nets at the tiles' channel pins that the ECO had not touched (DRT-0206,
@@ -85,7 +94,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr blocks
   }
 }
-if {$blocks} {
+if {$blocks || $whole_route} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -95,6 +104,11 @@ if {$blocks} {
     }
   }
   puts "eco: $blocks hardened blocks, the wires of all $cleared routed nets taken off"
+  # after a stopped incremental route, the route stage's layer adjustment,
+  # under which the level's first detailed route came out clean
+  if {$whole_route} {
+    set_global_routing_layer_adjustment $signal_layers 0.25
+  }
   global_route -congestion_iterations 50
 }
 
