@@ -204,8 +204,14 @@ The findings whose test is a layout run were checked in the first full pass.
        tiles (2,703 endpoints) and -35.5 ps of setup at SS, with the top's
        registers clocked 114 ps before the tile's at FF; the tile's view
        gives clock tree paths of 282 to 419 ps at SS where the tile's own
-       registers sit at 435 to 538 ps. The gap between the views and flat
-       timing is not yet traced.
+       registers sit at 435 to 538 ps. The gap is traced to the views: they
+       were written on parasitics annotated straight from
+       ``extract_parasitics``, under which the routed tile's nets carry a
+       third or less of the capacitance of the SPEF that flat timing and
+       sign-off read, so the FF view's hold arcs and clock tree paths came
+       out about 70 ps short (``sched_in_entry[39]``: 139 against 209 ps).
+       The views now go through a SPEF as every other stage does; the top
+       has not yet been measured on them.
      - whole ``signoff`` run of the top, ``make flat-timing``
        (``runs/top_route2.rst``)
    * - R13
