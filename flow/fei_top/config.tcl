@@ -34,8 +34,16 @@ set bare_row_tap_step 20.0
 set scan_chain_clocks {core_clk 5 ring_clk 3}
 
 # clock tree: the tiles' registers lead the top's mean arrival by this much
-# at SS (ps)
-set tile_lead 15
+# at SS (ps), on the placement estimates of the tree stage
+# Global route reads the top's register tree about 100 ps slower at SS than
+# those estimates (mean 885 against 787 ps on a clean build), and the
+# generator input ports, whose budgets count from that tree, then missed
+# setup into the tiles by 28.3 ps there, so the route stage stopped before
+# detailed routing. With the top's registers ahead of the tiles' by 10 ps
+# instead of 15 ps behind, those paths start detailed routing near zero; the
+# ECO stage balances the top against the tiles again on extracted
+# parasitics, under which the tree reads faster than on either estimate.
+set tile_lead -10
 
 # pins
 set west_pin_layer M4
