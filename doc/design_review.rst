@@ -210,10 +210,15 @@ The findings whose test is a layout run were checked in the first full pass.
        third or less of the capacitance of the SPEF that flat timing and
        sign-off read, so the FF view's hold arcs and clock tree paths came
        out about 70 ps short (``sched_in_entry[39]``: 139 against 209 ps).
-       The views now go through a SPEF as every other stage does; the top
-       has not yet been measured on them.
+       The views now go through a SPEF as every other stage does. A probe
+       top built on corrected views of the same tile reads hold -0.9 ps at
+       FF in its flow and -8.6 ps flat (844 endpoints into the tiles), and
+       setup -24.7 ps flat at SS: the gap between views and flat timing
+       fell from 36 ps to under 8 ps, and the top's balance against the
+       tiles still misses, since its register tree reads 787, 885 and
+       701 ps at SS on placement estimates, global route and extraction.
      - whole ``signoff`` run of the top, ``make flat-timing``
-       (``runs/top_route2.rst``)
+       (``runs/top_route2.rst``, ``runs/clean_build.rst``)
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

@@ -158,3 +158,53 @@ given once the design is routed.
      - 12
      -
      - ``top_route2.rst``
+   * - clean-1
+     - fei_tile
+     - ECO stopped (GRT-0232, incremental global route)
+     - -7.6 (extracted, before ECO)
+     - -26.9
+     - -9.5 (extracted, FF)
+     - 0
+     - 0
+     -
+     - ``clean_build.rst``
+   * - clean-2
+     - fei_tile
+     - GDS, ECO routed again whole (``make signoff``)
+     - -19.1 (extracted)
+     - -119.9
+     - +2.7 (extracted, FF)
+     - 0
+     - 0
+     - 8,813
+     - ``clean_build.rst``
+   * - clean-2
+     - fei_top
+     - route stage stopped at global route
+     - -28.3 (global route)
+     - -5,177
+     - -4.8 (global route, FF)
+     - 0
+     -
+     -
+     - ``clean_build.rst``
+   * - clean-3
+     - fei_top
+     - route stage stopped at global route
+     - +3.0 (global route)
+     - 0
+     - -13.1 (global route, FF)
+     - 0
+     -
+     -
+     - ``clean_build.rst``
+   * - probe-views
+     - fei_top
+     - GDS on the earlier tile with corrected views, six threads
+     - -36.8 (extracted)
+     - -14,871
+     - -0.9 (extracted, FF)
+     - 0
+     - 0
+     -
+     - ``clean_build.rst``

@@ -1,0 +1,145 @@
+make signoff from a clean checkout, and the views fix
+=====================================================
+
+``make signoff NUM_THREADS=8`` in a fresh clone of the repository with an
+empty build folder of its own. Three attempts; each change between them came
+from the report of the attempt before. The tile of the third attempt is the
+product of commit ``5dbe0d8`` (the tile's stage inputs are the same at
+``de1700f``, where its stages ran; the stage stamps show it). The top did not
+reach detailed routing in this session.
+
+The views fix
+-------------
+
+A probe on the second pass's final databases (``runs/top_route2.rst``)
+traced the gap between the top's view-based timing and flat timing (design
+review R8). The path that flat timing put worst at FF, ``sched_entry[551]_reg``
+into ``u_tile0/sched_out_entry[39]_reg``, read +58.5 ps of hold with the
+tile's FF view and -33.6 ps flat. Its tile clock pin arrives at 186.8 ps in
+both; the difference lay inside the view. The tile's views were written on
+parasitics annotated straight from ``extract_parasitics``; under those, the
+tile's root clock net carried 3.3 fF where the SPEF that flat timing and
+sign-off read gives 9.0 fF, the register's clock arrived at 195 ps against
+263 ps, and the view's hold arc at ``sched_in_entry[39]`` was 139.2 ps. With
+the extraction written to a SPEF and read back, as every other stage does,
+the arc is 209.9 ps and the SS view's clock tree paths are 393.6 to 520.0 ps
+(rise) where the routed tile's registers sit at 435 to 538 ps; before, 282.5
+to 419.1 ps. Commit ``d988990``.
+
+A top built on corrected views of the earlier tile (``tile_route3.rst``),
+with the flow of ``de1700f`` at six threads in a build folder of its own,
+then read flat at FF a hold of -8.6 ps into the tiles (844 endpoints)
+against -0.9 ps in its own flow report, where the second pass read -33.6
+against +2.4 ps: the gap between views and flat timing fell from 36 ps to
+under 8 ps. That top (below) is a probe, not the product.
+
+First attempt, commit ``da6ad17``
+---------------------------------
+
+The tile reached its ECO stage. On extracted parasitics, with the SDC read
+again (which the earlier tile had not had), the ECO read setup -7.6 ps at SS
+and hold -9.5 ps at FF with -444.1 ps in all, where the earlier tile's ECO
+began at -3.3 ps (-6.1 ps in all); the hold repair put 485 buffers on the
+generator inputs, and the incremental global route of their nets stopped on
+congestion (GRT-0232). The ECO stage
+now routes the level again whole when its incremental global route stops
+(commit ``de1700f``). The same ECO stage run again on that attempt's routed
+database with the fix (eight threads, ``BUILD`` of its own) took 3,183 s,
+routed clean and read setup -13.3 ps at SS, hold -0.0 ps at FF and 4 slew
+violations.
+
+Second attempt, commit ``de1700f``
+----------------------------------
+
+The tile, every stage at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synth to stitch
+     - 635 s
+     - 49,502 cells synthesized
+   * - cts
+     - 376 s
+     -
+   * - route
+     - 2,093 s
+     - no overflow, 0 router violations; extracted setup -18.6 ps at SS,
+       hold -8.3 ps at FF (-408.7 ps in all)
+   * - eco
+     - 2,282 s
+     - incremental global route stopped (GRT-0232); every net routed again,
+       0 router violations; setup -19.1 ps (-119.9 ps in all), hold +2.7 ps,
+       9 slew violations with the scan enable free
+   * - final
+     - 173 s
+     - 55,710 cells, 8,813.0 um2 with taps, utilization 52.1%; insertion
+       437.3 to 541.5 ps at SS, 252.7 to 317.2 ps at FF
+   * - views
+     - 50 to 55 s a corner
+     - LEF and SS, TT and FF Liberty, each in a session of its own
+
+The route stage's extracted setup (-18.6 ps) was already below the earlier
+tile's (-15.8 ps), and the first and second attempts' route stages, on the
+same inputs and thread count, read -7.6 and -18.6 ps after extraction: the
+route stage does not repeat exactly here.
+
+The top stopped in its route stage before detailed routing: global route
+read setup -28.3 ps at SS (-5,177 ps in all) from the generator input ports
+into the tiles. The input budgets count from the top's register tree, which
+read a mean of 885 ps at SS on the global route against 787 ps on the tree
+stage's placement estimates, while the tiles' clock pins stayed at 304 to
+308 ps.
+
+Third attempt, commit ``5dbe0d8``, same build folder
+----------------------------------------------------
+
+The top's tree stage now clocks the top's registers 10 ps ahead of the
+tiles' on its estimates (``tile_lead`` -10 instead of +15). The tile's
+stages were up to date. The top's tree stage ended 14.6 ps ahead at SS
+(mean 751.3 ps), and its route stage stopped again: setup +3.0 ps at SS,
+but hold -13.1 ps at FF on the scan shift path from ``mem_wdata[30]_reg``
+to ``u_head.scratch[4]_reg/SI``, whose clocks arrive 90 ps apart. The hold
+repair on the global route had left no endpoint under its 8 ps margin; the
+miss appeared after the last incremental global route, legalization and
+the SDC read again. One of the top's 362 clock cells had moved there; the
+cause is not yet traced. The stage's bound (-10 ps of hold) stands in the
+shared route script, and a change there reruns the tile.
+
+The tile's sign-off in this attempt (``-j 4``, beside the top's flow):
+SIGNOFF FAIL, 23 checks passed, failed slack (setup -19.4 ps at SS,
+``gen_data[360]`` to ``datapath.s0_is_idle[5]_reg``, 17 endpoints), electrical
+(scan enable slew of up to 0.355 ns against 0.32 ns at four lane clock
+gates of the decoder) and record (the figures had moved). Hold passes at
+every corner. Both misses now stand in ``signoff/pending``; the run again
+with ``--record`` is below. The scan shift simulation passed for the tile
+(24 chains of 379 and 380 flops, 10,671 bits, 0 mismatches) and the reset
+simulation passed; the top's steps had no top to run on.
+
+The probe top on corrected views
+--------------------------------
+
+The flow of ``de1700f`` (memory columns spaced 0.96 um) on the tile of
+``tile_route3.rst`` with views written through a SPEF, six threads, a
+build folder of its own:
+
+* route (1,233 s): no overflow, 0 router violations, where the second pass
+  ended its bounded route with 12, five of them at memory abutments;
+  extracted setup +5.0 ps, hold -52.6 ps at FF;
+* ECO (1,369 s): the clock balance read hold -52.6 ps into the tiles,
+  +67.9 ps out of them and setup +77.1 ps into them, and added four chain
+  buffers for a worst of -11.8 ps; the hold repair then placed 3,228
+  buffers and stopped at its limit (RSZ-0060); 0 router violations;
+* final: 18,269 cells, setup -36.8 ps at SS (-14,870.6 ps in all), hold
+  -0.9 ps at FF, 25 slew violations with the scan enable free;
+* flat timing: setup -24.7 ps at SS (96 endpoints, top to tile), hold
+  -8.6 ps at FF (844 endpoints, top to tile).
+
+The top's window into the tiles is too narrow for its clock balance: the
+register tree reads 787 ps at SS on placement estimates, 885 ps on the
+global route and 701 ps extracted, so no balance set at one stage holds at
+the next, and a hold repair of thousands of endpoints costs the setup of
+the same paths.

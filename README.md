@@ -19,37 +19,52 @@ The tile outline that 52% utilization gives from the frozen tile's measured
 cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
 851.04 x 223.56 um (specification, Floorplan).
 
-The design is **not signed off**. Both levels have been through every
-stage to GDS at the frozen outline and through the whole `signoff` run,
-built with the make stages that `make signoff` runs (`make tile-views`,
-then `make top-final`) in one build folder; `make signoff` itself has not
-been run from a clean checkout on this flow. The tile's figures come from
-the flow of commit `2290fba` (`runs/tile_route3.rst`): SIGNOFF OPEN, 25
-checks passing and slack open on hold at the generator inputs (-3.4 ps at
-FF, 40 endpoints). The top's come from the flow of commit `cde652c` on that
-tile (`runs/top_route2.rst`): setup misses by 42.9 ps on one memory
-write-data path, port skew at the top's 12 port registers is up to
-100.8 ps, 12 router violations are left after a bounded detailed route, and flat timing
-across the hierarchy finds hold misses into the tiles (-33.6 ps) that the
-view-based sign-off does not see. A rerun of the checks that failed, with
-the pending rows brought up to date, leaves slack, clocks and routing open
-and nothing failing. Every miss stands in `signoff/pending`.
+The design is **not signed off**. `make signoff` has been run from a clean
+checkout (`runs/clean_build.rst`). It builds the tile through every stage to
+GDS and runs the tile's whole sign-off, but stops in the top's route stage
+before detailed routing (hold -13.1 ps at FF on one scan shift path after
+the global route's repair, under the stage's bound of -10 ps), so it gives
+no top GDS yet.
+
+Closed on the tile: routing (0 router violations), hold at every corner,
+IR, clock slew and port skew, drc, lvs and every other check of its
+sign-off but slack and electrical. Fixed in the flow and seen on a probe
+top, not yet in a top built by `make signoff`: the gap between the top's
+view-based and flat timing (design review R8; the tile's views had been
+written on directly annotated extraction and read hold at the tiles' inputs
+36 ps better than flat timing; written through a SPEF, the gap is under
+8 ps) and the router violations at the memory abutments (the memories of a
+column now stand 0.96 um apart; the probe top routed with 0 violations).
+Open: the tile's setup at the generator inputs (-19.4 ps at SS, 17
+endpoints) and the scan enable's slew at four of its lane clock gates
+(0.355 ns against 0.32 ns); the top's clock balance against the tiles,
+which no single stage can set while the top's register tree reads 787, 885
+and 701 ps at SS on placement estimates, global route and extraction, and
+with it the top's setup, hold, port skew and its route stage's bound.
+Every miss stands in `signoff/pending`.
+
+The tile's figures come from the clean build (tile stages of commit
+`5dbe0d8`, `runs/clean_build.rst`). The top's whole sign-off figures still
+come from the second pass (flow of `cde652c` on the earlier tile and its
+uncorrected views, `runs/top_route2.rst`); the probe top's come from the flow
+of `de1700f` on that earlier tile with corrected views
+(`runs/clean_build.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
 | Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
-| Tile size | planned 28,000 cells | 55,423 final (48,948 placed logic) | `make tile-final` (`runs/tile_route3.rst`) |
+| Tile size | planned 28,000 cells | 55,710 final (49,502 synthesized) | `make signoff`, clean build (`runs/clean_build.rst`) |
 | Top's own size | planned 10,000 cells | 15,330 final, 8,889 of them port buffers | `make top-final` (`runs/top_route2.rst`) |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +2.6 ps, hold -3.4 ps at FF (40 inputs) | whole `signoff` run (`runs/tile_route3.rst`) |
-| Setup and hold, top | no negative slack | setup -42.9 ps (one memory write-data path, 15 endpoints), hold met; flat: setup -42.9 ps, hold -33.6 ps into the tiles | whole `signoff` run of the top, `make flat-timing` (`runs/top_route2.rst`) |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup -19.4 ps at SS (17 generator inputs), hold met (+2.7 ps at FF) | whole `signoff` run of the clean build (`runs/clean_build.rst`) |
+| Setup and hold, top | no negative slack | second pass: setup -42.9 ps, hold met on the old views; flat: setup -42.9 ps, hold -33.6 ps into the tiles. Probe top on corrected views: flow setup -36.8 ps, hold -0.9 ps; flat setup -24.7 ps, hold -8.6 ps | whole `signoff` run of the top, `make flat-timing` (`runs/top_route2.rst`, `runs/clean_build.rst`) |
 | Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.254%, top 1.573%; both at 1.25 times full load 2.284% | whole `signoff` run of each level, `make measure-ir` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
 | Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
 | Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
-| SLVT cells | at most 28% per level | tile 4.56%, top 2.38% | `make measure-slvt` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
-| Tile utilization | 52% | 51.9% (final, frozen outline) | `make measure-utilization` (`runs/tile_route3.rst`) |
+| SLVT cells | at most 28% per level | tile 4.54%, top 2.38% | `make measure-slvt` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
+| Tile utilization | 52% | 52.1% (final, frozen outline) | `make measure-utilization` (`runs/clean_build.rst`) |
 | Top channels | at most 12 um | 10.368 um | `make measure-channels` (`runs/top_route2.rst`) |
 | Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile (`runs/tile_route3.rst`) |
 | Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed) | whole `signoff` run of the top (`runs/top_route2.rst`, `runs/mutants.rst`) |
