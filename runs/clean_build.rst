@@ -114,8 +114,17 @@ SIGNOFF FAIL, 23 checks passed, failed slack (setup -19.4 ps at SS,
 ``gen_data[360]`` to ``datapath.s0_is_idle[5]_reg``, 17 endpoints), electrical
 (scan enable slew of up to 0.355 ns against 0.32 ns at four lane clock
 gates of the decoder) and record (the figures had moved). Hold passes at
-every corner. Both misses now stand in ``signoff/pending``; the run again
-with ``--record`` is below. The scan shift simulation passed for the tile
+every corner. Both misses now stand in ``signoff/pending``, and the run
+again with ``--record`` (``-j 4``, 25 minutes) ends::
+
+    SIGNOFF OPEN fei_tile (not signed off): 23 passed; open: slack, electrical
+
+with IR 0.257% on VDD and 0.249% on VSS (1.80 mV, at most 0.4%), port skew
+48.8 ps at SS (at most 50 ps, ``rst_out_reg`` earliest), clock slew at most
+35.5 ps at TT, drc passing on 38 of the die's 189 windows, lvs, equivalence,
+gate-level simulation, mutants 30 of 30 and 18 of 20 control (survivors 103
+and 108, as before) and coverage 100% of lines and 99.4% of branches. Its
+figures are in ``runs/signoff.csv``. The scan shift simulation passed for the tile
 (24 chains of 379 and 380 flops, 10,671 bits, 0 mismatches) and the reset
 simulation passed; the top's steps had no top to run on.
 

@@ -58,7 +58,7 @@ of `de1700f` on that earlier tile with corrected views
 | Top's own size | planned 10,000 cells | 15,330 final, 8,889 of them port buffers | `make top-final` (`runs/top_route2.rst`) |
 | Setup and hold, tile, both modes, SS and FF | no negative slack | setup -19.4 ps at SS (17 generator inputs), hold met (+2.7 ps at FF) | whole `signoff` run of the clean build (`runs/clean_build.rst`) |
 | Setup and hold, top | no negative slack | second pass: setup -42.9 ps, hold met on the old views; flat: setup -42.9 ps, hold -33.6 ps into the tiles. Probe top on corrected views: flow setup -36.8 ps, hold -0.9 ps; flat setup -24.7 ps, hold -8.6 ps | whole `signoff` run of the top, `make flat-timing` (`runs/top_route2.rst`, `runs/clean_build.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.254%, top 1.573%; both at 1.25 times full load 2.284% | whole `signoff` run of each level, `make measure-ir` (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.257% (clean build; 0.254% before), top 1.573%; both at 1.25 times full load 2.284% (earlier tile) | whole `signoff` run of each level, `make measure-ir` (`runs/clean_build.rst`, `runs/tile_route3.rst`, `runs/top_route2.rst`) |
 | Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
 | Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
 | Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
@@ -66,9 +66,9 @@ of `de1700f` on that earlier tile with corrected views
 | SLVT cells | at most 28% per level | tile 4.54%, top 2.38% | `make measure-slvt` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
 | Tile utilization | 52% | 52.1% (final, frozen outline) | `make measure-utilization` (`runs/clean_build.rst`) |
 | Top channels | at most 12 um | 10.368 um | `make measure-channels` (`runs/top_route2.rst`) |
-| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile (`runs/tile_route3.rst`) |
+| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the clean build's tile (`runs/clean_build.rst`) |
 | Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed) | whole `signoff` run of the top (`runs/top_route2.rst`, `runs/mutants.rst`) |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run (`runs/tile_route3.rst`, `runs/top_route2.rst`) |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run (`runs/clean_build.rst`, `runs/top_route2.rst`) |
 
 ## Layout of the repository
 
