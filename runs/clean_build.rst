@@ -152,3 +152,47 @@ register tree reads 787 ps at SS on placement estimates, 885 ps on the
 global route and 701 ps extracted, so no balance set at one stage holds at
 the next, and a hold repair of thousands of endpoints costs the setup of
 the same paths.
+
+Where the top's clock estimates part
+------------------------------------
+
+A probe on the probe top's routed database (before its ECO) read the clock
+arrival at SS under each set of parasitics, one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - End of the register trunk (ps)
+     - ``sched_entry[551]_reg`` (ps)
+     - ``u_tile0/core_clk`` (ps)
+   * - placement, platform clock wire (51 ohm/um)
+     - 325.9
+     - 850.4
+     - 335.4
+   * - placement, clock wire as M5
+     - 222.8
+     - 741.1
+     - 262.3
+   * - placement, clock wire as M7
+     - 180.1
+     - 678.6
+     - 227.6
+   * - global route
+     - 227.7 (at ``clock_trunk_5``)
+     - 776.3
+     - 280.3
+   * - extracted
+     - 168.0
+     - 661.5
+     - 264.3
+
+Each of the five trunk buffers drives about 90 um of wire: 61 ps a stage on
+the tree stage's estimate, 46 ps on the global route and 32 ps extracted.
+The tile spur's error is smaller, so the balance that the tree stage sets
+moves by about 75 ps by extraction, and by a different amount at global
+route, where the route stage judges its bound. A clock wire estimate near
+the trunk's layer at the tree stage, and a route-stage bound judged on
+estimates that agree with extraction (the route script is shared with the
+tile, so its change reruns the tile), are the next steps; neither has been
+run.
