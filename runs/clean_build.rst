@@ -157,42 +157,52 @@ Where the top's clock estimates part
 ------------------------------------
 
 A probe on the probe top's routed database (before its ECO) read the clock
-arrival at SS under each set of parasitics, one session:
+arrival at SS under each set of parasitics in one session. The tree stage
+estimates clock wires as M5 (``set_wire_rc -clock -layer M5``); the
+platform's default and M7 are given for comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - Parasitics
-     - End of the register trunk (ps)
+     - ``clock_delay_0/A``, end of the register trunk (ps)
      - ``sched_entry[551]_reg`` (ps)
+     - ``u_head.scratch[4]_reg`` (ps)
      - ``u_tile0/core_clk`` (ps)
    * - placement, platform clock wire (51 ohm/um)
      - 325.9
      - 850.4
+     - 903.8
      - 335.4
-   * - placement, clock wire as M5
+   * - placement, clock wire as M5 (the tree stage)
      - 222.8
      - 741.1
+     - 793.2
      - 262.3
    * - placement, clock wire as M7
      - 180.1
      - 678.6
+     - 727.4
      - 227.6
    * - global route
-     - 227.7 (at ``clock_trunk_5``)
+     - about 228 (227.7 at ``clock_trunk_5/Y``)
      - 776.3
+     - 887.4
      - 280.3
    * - extracted
      - 168.0
      - 661.5
+     - 801.4
      - 264.3
 
-Each of the five trunk buffers drives about 90 um of wire: 61 ps a stage on
-the tree stage's estimate, 46 ps on the global route and 32 ps extracted.
-The tile spur's error is smaller, so the balance that the tree stage sets
-moves by about 75 ps by extraction, and by a different amount at global
-route, where the route stage judges its bound. A clock wire estimate near
-the trunk's layer at the tree stage, and a route-stage bound judged on
-estimates that agree with extraction (the route script is shared with the
-tile, so its change reruns the tile), are the next steps; neither has been
-run.
+The trunk reads about the same on the tree stage's estimate and on the
+global route (each of its five buffers and about 90 um of wire: 44 to 46 ps
+a stage) and 32 ps a stage extracted. Below the trunk the two estimates
+part by register, by 35 ps at ``sched_entry[551]_reg`` and by 94 ps at
+``u_head.scratch[4]_reg``, while the tiles' clock pins move by 18 ps; so the
+balance that the tree stage sets moves at global route, where the route
+stage judges its bound, and again by extraction. Finding which leaf nets the
+global route reads slower than the tree stage's estimate, and judging the
+route stage's bound on estimates that agree with extraction (the route
+script is shared with the tile, so its change reruns the tile), are the
+next steps; neither has been run.
