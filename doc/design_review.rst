@@ -215,8 +215,9 @@ The findings whose test is a layout run were checked in the first full pass.
        FF in its flow and -8.6 ps flat (844 endpoints into the tiles), and
        setup -24.7 ps flat at SS: the gap between views and flat timing
        fell from 36 ps to under 8 ps, and the top's balance against the
-       tiles still misses, since its register tree reads 787, 885 and
-       701 ps at SS on placement estimates, global route and extraction.
+       tiles still misses, since its register tree reads a mean of 787 ps
+       at SS on the tree stage's estimates and 885 ps on the global route
+       of the clean build, and 701 ps extracted on the probe top.
      - whole ``signoff`` run of the top, ``make flat-timing``
        (``runs/top_route2.rst``, ``runs/clean_build.rst``)
    * - R13

@@ -148,9 +148,10 @@ build folder of its own:
   -8.6 ps at FF (844 endpoints, top to tile).
 
 The top's window into the tiles is too narrow for its clock balance: the
-register tree reads 787 ps at SS on placement estimates, 885 ps on the
-global route and 701 ps extracted, so no balance set at one stage holds at
-the next, and a hold repair of thousands of endpoints costs the setup of
+register tree's mean reads 787 ps at SS on the tree stage's estimates and
+885 ps on the global route of the clean build, and 701 ps extracted on this
+probe (786.7 ps at its own tree stage), so no balance set at one stage holds
+at the next, and a hold repair of thousands of endpoints costs the setup of
 the same paths.
 
 Where the top's clock estimates part

@@ -38,9 +38,10 @@ column now stand 0.96 um apart; the probe top routed with 0 violations).
 Open: the tile's setup at the generator inputs (-19.4 ps at SS, 17
 endpoints) and the scan enable's slew at four of its lane clock gates
 (0.355 ns against 0.32 ns); the top's clock balance against the tiles,
-which no single stage can set while the top's register tree reads 787, 885
-and 701 ps at SS on placement estimates, global route and extraction, and
-with it the top's setup, hold, port skew and its route stage's bound.
+which no single stage can set while the top's register tree reads a mean
+of 787 ps at SS on the tree stage's estimates and 885 ps on the global
+route of the clean build, and 701 ps extracted on the probe top; and with
+it the top's setup, hold, port skew and its route stage's bound.
 Every miss stands in `signoff/pending`.
 
 The tile's figures come from the clean build (tile stages of commit
