@@ -202,8 +202,17 @@ a stage) and 32 ps a stage extracted. Below the trunk the two estimates
 part by register, by 35 ps at ``sched_entry[551]_reg`` and by 94 ps at
 ``u_head.scratch[4]_reg``, while the tiles' clock pins move by 18 ps; so the
 balance that the tree stage sets moves at global route, where the route
-stage judges its bound, and again by extraction. Finding which leaf nets the
-global route reads slower than the tree stage's estimate, and judging the
-route stage's bound on estimates that agree with extraction (the route
-script is shared with the tile, so its change reruns the tile), are the
-next steps; neither has been run.
+stage judges its bound, and again by extraction. Along the clock path of ``u_head.scratch[4]_reg`` the
+stages below the register tree's leaf buffer read, on the tree stage's
+estimate, global route and extraction: 65.5, 95.3 and 106.3 ps from
+``clkbuf_leaf_7_core_clk`` through the clock gate ``u_head.scratch_gate``;
+40.5, 50.8 and 53.7 ps through the gated root buffer; 35.6, 54.3 and
+53.1 ps through the far-pin buffer ``clkfar_159350``. There the global
+route agrees with extraction and the tree stage's M5 estimate reads a
+third fast, while on the trunk the tree stage agrees with the global route
+and extraction reads a third fast: one clock wire resistance cannot stand
+for both. Estimating the trunk and the short gate and leaf nets each on
+their own layers at the tree stage, and judging the route stage's bound on
+estimates that agree with extraction (the route script is shared with the
+tile, so its change reruns the tile), are the next steps; neither has been
+run.
