@@ -181,3 +181,31 @@ listed here as misses, and none has a better test yet:
   ``u_core_reset_at_ring.second_stage`` inverted. The synchronized reset
   then leaves half a ring cycle earlier, which no run of the bench can tell
   from the original.
+
+Tests for the survivors that differ
+-----------------------------------
+
+The tile draw's survivor 108 and the top draw's 24 change behaviour, so each
+wants a better test. Neither could be added to the bench:
+
+* 108 shows only at tile 0's own forward ring port, and only while tile 1
+  is in reset, where tile 1 drops what reaches it. The specification
+  (Register ring; Resets and enables) makes a tile's forward output valid
+  only in the cycle after its forward input, and never straight out of
+  reset, so a check at each tile's ring ports would catch it. The
+  top-level bench sees only the top's ports, and sign-off's bench rules
+  bar it from reaching inside the design, so the check needs a bench of the
+  tile's own.
+* 24 makes ``ring_in_ready`` rise one ``ring_clk`` cycle earlier after a
+  core reset. The specification (Resets and enables) gives the release of
+  each reset as synchronous, but no number of synchronizer stages and no
+  least count of ``ring_clk`` edges before the ring side leaves reset, and
+  the interface document (Requests that meet) only requires
+  ``ring_in_ready`` to be low while either domain is in reset. With no
+  stated bound there is nothing for a test to hold it to.
+
+A rerun of ``signoff run --only bench,mutants`` at both levels on the
+unchanged bench gave the same survivors (tile 103 and 108; top 3, 5 and
+24) and both checks passing their bars. Both survivors stay listed as
+misses, with a tile bench and a stated synchronizer depth as their next
+steps.
