@@ -145,7 +145,20 @@ build folder of its own:
 * final: 18,269 cells, setup -36.8 ps at SS (-14,870.6 ps in all), hold
   -0.9 ps at FF, 25 slew violations with the scan enable free;
 * flat timing: setup -24.7 ps at SS (96 endpoints, top to tile), hold
-  -8.6 ps at FF (844 endpoints, top to tile).
+  -8.6 ps at FF (844 endpoints, top to tile);
+* sign-off of its layout, ``signoff run signoff/fei_top.toml --only
+  parasitics,slack,electrical,clocks,ir,routing,lvs,power,corners,exceptions,constrained,sdc``
+  (a whole run beside other jobs was stopped by the kernel's out-of-memory
+  killer after its first eleven checks had passed): SIGNOFF FAIL, 7
+  passed. Routing passes (0 router violations); lvs, parasitics, power,
+  corners, exceptions, constrained and sdc pass. Slack fails on setup
+  -36.8 ps at SS (877 of 8,186 endpoints, 14.87 ns in all, worst
+  ``gen2_data[433]`` into ``u_tile2``) and hold -0.9 ps at FF (one scan
+  shift path); electrical on the scan enable's slew at 20 to 25 flops of
+  the arbiter (up to 0.349 ns against 0.32 ns); IR on VSS, 2.73% against
+  2.0% at a hold buffer in the south band (428.1, 6.5 um), where the ECO's
+  3,228 hold buffers went; clocks on port skew (82.3 ps at SS,
+  ``u_core_reset.second_stage`` late). drc was not run.
 
 The top's window into the tiles is too narrow for its clock balance: the
 register tree's mean reads 787 ps at SS on the tree stage's estimates and
