@@ -91,15 +91,43 @@ global_connect
 estimate_parasitics -global_routing
 read_flow_constraints $sdc
 set after_repair [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min]]
+
+# detailed routing only starts with timing nearly met: setup at SS no worse
+# than -20 ps and hold at FF no worse than -10 ps on the global route
+proc outside_bound {slacks} {
+  return [expr {[lindex $slacks 0] < -20 || [lindex $slacks 2] < -10}]
+}
+# The last legalization and incremental global route can undo part of the
+# repair: on the top of a clean build, a repair that had left no endpoint
+# under its hold margin read -13.1 ps of hold at FF after them, on a scan
+# shift path whose launching and capturing clocks arrive 90 ps apart. A
+# route outside the bound gets up to two more rounds of repair, each
+# legalized and routed again incrementally, before the stage gives up.
+set extra_rounds 0
+while {!$overflow && [outside_bound $after_repair] && $extra_rounds < 2} {
+  incr extra_rounds
+  puts [format "global route: setup %.1f ps, hold %.1f ps outside the bound, repair round %d" [lindex $after_repair 0] [lindex $after_repair 2] [expr {$extra_rounds + 1}]]
+  repair_timing -setup -setup_margin 10 -verbose
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
+  global_route -start_incremental
+  detailed_placement
+  set overflow [route_globally -end_incremental -congestion_report_file $reports/route.congestion.rpt]
+  if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement is not legal after repair round [expr {$extra_rounds + 1}]: $message"
+  }
+  global_connect
+  estimate_parasitics -global_routing
+  read_flow_constraints $sdc
+  set after_repair [list [worst_slack ss max] [total_slack ss max] [worst_slack ff min]]
+}
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route.global.setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route.global.hold.txt
 puts [format "global route: overflow %d, setup wns %.1f ps tns %.1f ps at SS, hold wns %.1f ps at FF" $overflow {*}$after_repair]
 
-# detailed routing only starts from a clean global route with timing nearly met
 if {$overflow} {
   stage_fail "global routing leaves an overflow of $overflow after repair"
 }
-if {[lindex $after_repair 0] < -20 || [lindex $after_repair 2] < -10} {
+if {[outside_bound $after_repair]} {
   write_checkpoint [file rootname $output].global.odb
   stage_fail [format "timing is too far from closure for detailed routing: setup %.1f ps, hold %.1f ps" [lindex $after_repair 0] [lindex $after_repair 2]]
 }
