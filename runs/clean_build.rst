@@ -229,3 +229,46 @@ their own layers at the tree stage, and judging the route stage's bound on
 estimates that agree with extraction (the route script is shared with the
 tile, so its change reruns the tile), are the next steps; neither has been
 run.
+
+Why the trunk reads fast extracted
+----------------------------------
+
+A probe on a top routed with the flow of ``02288c5`` on the second
+attempt's tile (six threads, a build folder of its own) compared the
+trunk's nets under the global route's estimate, which uses the platform's
+layer values, and under the SPEF. Global and detailed routing put the
+trunk on the same layers (83.8 um of M4 a net on the first four, M7 on the
+last) with lengths within 1%. The difference is capacitance: the trunk's
+wires have no close neighbours (under 0.2 fF of coupling a net), and
+extraction gives them 0.080 to 0.086 fF/um on M4 and 0.111 fF/um on M7,
+where the platform's values are 0.189 and 0.147 fF/um, fitted to dense
+signal routing. The tiles' clock nets, also on M4 but with neighbours,
+extract at 0.117 to 0.147 fF/um.
+
+.. list-table:: A middle trunk stage at SS, late arrival without derates
+   :header-rows: 1
+
+   * - Parasitics
+     - Stage delay (ps)
+     - Net capacitance (fF)
+   * - global route, platform layer values
+     - 46.8
+     - 16.0
+   * - global route, capacitance from the SPEF
+     - 34.4
+     -
+   * - global route, resistance from the SPEF
+     - 45.0
+     -
+   * - global route, both from the SPEF
+     - 33.2
+     -
+   * - SPEF
+     - 33.0
+     - 7.2
+
+The capacitance accounts for 12 of the 14 ps a stage, most of it through the
+next buffer's input slew (52 against 28 ps). An estimate of the trunk with
+the capacitance of an unshielded wire, at the tree stage and on the global
+route, is the next step; it has not been run. The leaf and clock gate nets,
+where global route and extraction agree, were not examined in this probe.
