@@ -60,6 +60,33 @@ estimate_parasitics -placement
 source [file dirname [info script]]/../scripts/far_clock_pins.tcl
 buffer_far_clock_pins 30.0 20.0 [cell_name BUFx4 L]
 
+# clock gate drive
+# The tree builder puts a gated tree's root buffer among the gate's
+# registers, up to 25 um from the gate. There an ICGx1 driving a BUFx16f
+# read 340 ps of slew at SS (u_head.scratch_gate), clocked its registers up
+# to 134 ps after the top's mean and broke the slew limit, so a gate whose
+# loads stand farther than 10 um away is sized up to x4.
+set gate_master [$db findMaster [cell_name ICGx4 R]]
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set origin [inst_centre $inst]
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set reach [expr {max($reach, [distance $origin [inst_centre [$iterm getInst]]])}]
+    }
+  }
+  if {$reach > 10.0} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+    puts [format "clock tree: %s sized up, loads up to %.1f um away" [$inst getName] $reach]
+  }
+}
+puts "clock tree: $gates_sized clock gates sized up"
+
 # tile tree
 # The tile clock pins stand in a row just above the south band, one in each
 # channel, so the tree is a binary one of buffers in the band: a centre
