@@ -128,6 +128,143 @@ figures are in ``runs/signoff.csv``. The scan shift simulation passed for the ti
 (24 chains of 379 and 380 flops, 10,671 bits, 0 mismatches) and the reset
 simulation passed; the top's steps had no top to run on.
 
+Fourth attempt, commit ``02288c5``, same build folder
+----------------------------------------------------
+
+The route stage now gives a global route outside its bound up to two more
+rounds of repair, each legalized and routed again incrementally, before it
+stops. Run on the third attempt's top tree (``cts.odb``), the first extra
+round took the hold miss of -13.1 ps to +7.0 ps (setup +10.7 ps). The
+change reran the tile from its route stage (its earlier stages were up to
+date), and the new views reran the top from its scan stage. The tile
+stages ran with ``make tile-final tile-views NUM_THREADS=8``, then
+``make signoff NUM_THREADS=8`` ran every step, the tile's stages being up
+to date. Both levels reached GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - tile route
+     - 1,350 s
+     - no overflow, 0 router violations; repaired setup -4.6 ps, hold
+       -1.7 ps on the global route, within the bound; extracted setup
+       -13.3 ps at SS, hold -8.4 ps at FF
+   * - tile eco
+     - 2,157 s
+     - incremental global route stopped (GRT-0232), every net routed
+       again, 0 router violations; setup -19.6 ps, hold +2.2 ps, 4 slew
+       violations with the scan enable free
+   * - tile final
+     - 185 s
+     - 55,715 cells, 8,813.3 um2 with taps, utilization 52.1%; insertion
+       430.6 to 537.6 ps at SS, 248.0 to 315.9 ps at FF
+   * - top scan to stitch
+     - 304 s
+     -
+   * - top cts
+     - 478 s
+     - top register mean 751.3 ps at SS, 9.8 ps before the tiles'
+       registers; 558 hold buffers
+   * - top route
+     - 1,004 s
+     - setup +1.3 ps, hold -13.1 ps after the first repair (the same scan
+       shift path as in the third attempt); after one more round setup
+       +4.6 ps, hold +7.0 ps; 0 router violations; extracted setup
+       -4.9 ps at SS, hold -49.6 ps at FF
+   * - top eco
+     - 1,016 s
+     - clock balance: hold -48.9 ps into the tiles, +77.7 ps out of them,
+       setup +61.8 ps into them, four chain buffers for a worst of
+       -11.0 ps; 2,854 hold buffers (the repair stopped at -7.4 ps,
+       RSZ-0064); every wire taken off and the top routed again whole,
+       0 router violations; setup -34.8 ps at SS (-12,610.5 ps in all),
+       hold -21.0 ps at FF
+   * - top final
+     - 334 s
+     - 17,832 cells, utilization 78.6%; register insertion 262.5 to
+       927.5 ps at SS
+
+The tile's sign-off (``-j 4``, beside the top's flow) ended SIGNOFF FAIL
+with 23 checks passed: port skew at SS read 50.1 ps against 50 ps
+(``rst_out_reg`` early, 48.8 ps on the second attempt), beside the listed
+setup (-18.9 ps at SS, 13 generator inputs) and scan enable slew (up to
+0.336 ns). With that miss listed, the run again with ``--record`` ended::
+
+    SIGNOFF OPEN fei_tile (not signed off): 22 passed; open: slack, clocks, electrical
+
+with IR 0.258% on VDD and 0.250% on VSS, drc and lvs passing, mutants
+30 of 30 and 18 of 20 control, and coverage 100% of lines and 99.4% of
+branches.
+
+The top's whole sign-off (``-j 8``, 51 minutes, drc the longest check at
+3,078 s) ended::
+
+    SIGNOFF FAIL fei_top (not signed off): 22 passed; failed: routing, ir, slack, clocks, electrical, record; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - drc, lvs, grid, parasitics, power, corners, exceptions, constrained, sdc, macros, crossings, equiv, bench, gatesim, coverage, mutants
+     - pass (drc ran the deck's 258 rules; power 320 mW at TT on the
+       workload; mutants 27 of 30 and 20 of 20 control; coverage 100% of
+       lines, 99.3% of branches)
+   * - routing
+     - 0 router violations, 0 opens and shorts; failed only because the
+       pending row of the second pass's 12 violations no longer matched
+       anything (the row is now removed)
+   * - slack
+     - setup -34.8 ps at SS (1,139 endpoints, 12.61 ns in all), worst
+       ``mem_port[0]_reg`` to ``mem_wdata[63]_reg``, most of the rest
+       generator inputs into the tiles; hold -33.2 ps at SS, -25.3 ps at
+       TT and -21.0 ps at FF in both modes, on scan shift paths from
+       ``mem_wdata[*]_reg`` into ``u_head.scratch[*]_reg/SI``
+   * - electrical
+     - slew 0.340 ns against 0.32 ns at SS at the input of
+       ``clkbuf_0_u_head.scratch_clk`` and at ``_4108_/Y`` (an INVx1
+       driving the tile reset ``tile_rst[8]`` about 95 um)
+   * - clocks
+     - port skew 134.0 ps at SS (``u_head.scratch[27]_reg`` late), 83.2 ps
+       at TT, 60.9 ps at FF (``u_core_reset.second_stage``); clock slew
+       68.9 ps at TT at ``mem_wdata[49]_reg/CLK`` (4 pins)
+   * - ir
+     - VDD 0.874%; VSS 2.286% against 2.0% at the hold buffer
+       ``hold10746`` in the south band
+   * - record
+     - the figures moved from those recorded on the second pass (cell
+       area 2,058.1 against 1,870.4 um2, hold -33.2 against +2.4 ps)
+   * - levels
+     - open, since the tile's run is OPEN
+
+The project's own steps: the reset simulation passed; the scan shift
+simulation passed at both levels (tile 24 chains, 10,671 bits; top 200
+chains of 100 to 380 flops, 91,076 bits, 0 mismatching bits); flat timing
+failed with setup -40.3 ps at SS (211 endpoints, all top to tile) and hold
+-21.0 ps at FF (11 endpoints, the same shift paths into
+``u_head.scratch``, which the top's sign-off reads too). Into the tiles,
+flat hold is -2.4 ps at ``gen1_valid``, where the second pass, on views
+written without a SPEF, read -33.6 ps.
+
+Three of the top's misses share one cause. The clock gate
+``u_head.scratch_gate`` is an ICGx1, and the tree builder put its tree's
+root buffer (BUFx16f) among the gated registers, 24.5 um from the gate.
+Extracted, its output slew is 340 ps at SS (98.7 ps on the tree stage's
+estimate), so the scratch registers are clocked late: they set the port
+skew, the shift paths into their scan inputs miss hold, and the root
+buffer's input breaks the slew limit. The ECO's hold repair had left
+-7.4 ps before the whole route again. The top's tree stage now sizes a
+clock gate up to x4 where its loads stand over 10 um away (three gates on
+this top, commit ``01ca424``); on the tree stage's estimate the gate's
+slew falls to 32.3 ps. The VSS drop comes from the ECO's 2,854 hold
+buffers in the south band under the tiles' inputs, and the setup miss from
+the narrow window into the tiles, for which no clock balance serves: one
+chain buffer moves hold into the tiles by 10.2 ps at FF and setup by
+18.2 ps at SS.
+
 The probe top on corrected views
 --------------------------------
 
