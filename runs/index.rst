@@ -208,3 +208,33 @@ given once the design is routed.
      - 0
      -
      - ``clean_build.rst``
+   * - clean-4
+     - fei_tile
+     - GDS, signed off OPEN (slack, clocks, electrical)
+     - -18.9 (sign-off)
+     - -97
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0
+     - 8,813 (with taps)
+     - ``clean_build.rst``
+   * - clean-4
+     - fei_top
+     - GDS, sign-off FAIL (slack, clocks, electrical, ir)
+     - -34.8 (sign-off)
+     - -12,610
+     - -33.2 (sign-off, SS)
+     - 0
+     - 0
+     - 148,654 (with taps and tiles)
+     - ``clean_build.rst``
+   * - probe-trunk
+     - fei_top
+     - route, on the second attempt's tile, six threads
+     - -3.0 (extracted)
+     - -3
+     - -45.0 (extracted, FF)
+     - 0
+     - 0
+     -
+     - ``clean_build.rst``
