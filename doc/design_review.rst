@@ -195,31 +195,21 @@ The findings whose test is a layout run were checked in the first full pass.
        +67.8 ps), and the routed tile's worst setup paths are port paths.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
-     - Open. On the second pass, with the tile's final views, the top's
-       whole sign-off run meets hold at the generator inputs and the
-       outputs, and reads setup -7.1 ps on the generator inputs in the
-       flow's last report, after the ECO stage balanced the top's registers
-       against the tiles on extracted parasitics. Flat timing of both final
-       netlists with their parasitics reads -33.6 ps of hold at FF into the
-       tiles (2,703 endpoints) and -35.5 ps of setup at SS, with the top's
-       registers clocked 114 ps before the tile's at FF; the tile's view
-       gives clock tree paths of 282 to 419 ps at SS where the tile's own
-       registers sit at 435 to 538 ps. The gap is traced to the views: they
-       were written on parasitics annotated straight from
-       ``extract_parasitics``, under which the routed tile's nets carry a
-       third or less of the capacitance of the SPEF that flat timing and
-       sign-off read, so the FF view's hold arcs and clock tree paths came
-       out about 70 ps short (``sched_in_entry[39]``: 139 against 209 ps).
-       The views now go through a SPEF as every other stage does. A probe
-       top built on corrected views of the same tile reads hold -0.9 ps at
-       FF in its flow and -8.6 ps flat (844 endpoints into the tiles), and
-       setup -24.7 ps flat at SS: the gap between views and flat timing
-       fell from 36 ps to under 8 ps, and the top's balance against the
-       tiles still misses, since its register tree reads a mean of 787 ps
-       at SS on the tree stage's estimates and 885 ps on the global route
-       of the clean build, and 701 ps extracted on the probe top.
+     - Open. The gap between the top's view-based and flat timing is
+       closed: the tile's views had been written on parasitics annotated
+       straight from ``extract_parasitics``, which gave the routed tile's
+       nets a third or less of their capacitance, so the FF view's hold
+       arcs came out about 70 ps short; written through a SPEF, flat hold
+       into the tiles on the fourth clean build is -2.4 ps at FF, where the
+       second pass read -33.6 ps. The port budgets themselves are not met:
+       flat setup into the tiles is -40.3 ps at SS (211 endpoints), and the
+       top's sign-off reads -34.8 ps. The ECO's balance of the top's
+       registers against the tiles read hold -48.9 ps and setup +61.8 ps
+       into the tiles, and one chain buffer moves them by 10.2 ps at FF and
+       18.2 ps at SS, so no balance meets both; the hold repair of the rest
+       took 2,854 buffers and the same paths' setup.
      - whole ``signoff`` run of the top, ``make flat-timing``
-       (``runs/top_route2.rst``, ``runs/clean_build.rst``)
+       (``runs/clean_build.rst``, fourth attempt)
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

@@ -19,57 +19,53 @@ The tile outline that 52% utilization gives from the frozen tile's measured
 cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
 851.04 x 223.56 um (specification, Floorplan).
 
-The design is **not signed off**. `make signoff` has been run from a clean
-checkout (`runs/clean_build.rst`). It builds the tile through every stage to
-GDS and runs the tile's whole sign-off, but stops in the top's route stage
-before detailed routing (hold -13.1 ps at FF on one scan shift path after
-the global route's repair, under the stage's bound of -10 ps), so it gives
-no top GDS yet.
+The design is **not signed off**. `make signoff` from a clean checkout
+(fourth attempt, commit `02288c5`, `runs/clean_build.rst`) builds both
+levels to GDS, runs `signoff` whole on each and runs every script of the
+project. The tile signs off OPEN (setup, port skew and slew listed); the
+top's sign-off fails on slack, slew, port skew, clock slew and VSS drop,
+each now listed in `signoff/pending`.
 
 Closed on the tile: routing (0 router violations), hold at every corner,
-IR, clock slew and port skew, drc, lvs and every other check of its
-sign-off but slack and electrical. Fixed in the flow and seen on a probe
-top, not yet in a top built by `make signoff`: the gap between the top's
-view-based and flat timing (design review R8; the tile's views had been
-written on directly annotated extraction and read hold at the tiles' inputs
-36 ps better than flat timing; written through a SPEF, the gap is under
-8 ps) and the router violations at the memory abutments (the memories of a
-column now stand 0.96 um apart; the probe top routed with 0 violations).
-Open: the tile's setup at the generator inputs (-19.4 ps at SS, 17
-endpoints) and the scan enable's slew at four of its lane clock gates
-(0.355 ns against 0.32 ns); the top's clock balance against the tiles,
-which no single stage can set while the top's register tree reads a mean
-of 787 ps at SS on the tree stage's estimates and 885 ps on the global
-route of the clean build, and 701 ps extracted on the probe top; and with
-it the top's setup, hold, port skew and its route stage's bound.
-Every miss stands in `signoff/pending`.
+IR, clock slew, drc, lvs and every other check of its sign-off but slack,
+clocks and electrical. Closed on the top: routing (0 router violations),
+drc, lvs, grid, power, crossings, equivalence, the bench, coverage and
+mutants; the gap between the top's view-based and flat timing at the tiles'
+inputs (design review R8: flat hold into the tiles is -2.4 ps, where the
+second pass read -33.6 ps). Open on the tile: setup at the generator inputs
+(-18.9 ps at SS, 13 endpoints), port skew (50.1 ps against 50 ps, the reset
+output register) and the scan enable's slew at four clock gates (up to
+0.336 ns against 0.32 ns). Open on the top: setup (-34.8 ps at SS, most of
+it the generator inputs into the tiles, whose window is too narrow for any
+clock balance of the top's registers); hold on scan shift paths into the
+head's scratch registers (-33.2 ps at SS), the port skew (134.0 ps) and a
+clock slew miss, all three behind one ICGx1 clock gate whose output slew is
+340 ps; VDD passes but VSS drops 2.286% against 2.0% at the ECO's hold
+buffers. The top's tree stage now sizes such gates up (commit `01ca424`),
+which `make signoff` has not yet measured.
 
-The tile's figures come from the clean build (tile stages of commit
-`5dbe0d8`, `runs/clean_build.rst`). The top's whole sign-off figures still
-come from the second pass (flow of `cde652c` on the earlier tile and its
-uncorrected views, `runs/top_route2.rst`); the probe top's come from the flow
-of `de1700f` on that earlier tile with corrected views
-(`runs/clean_build.rst`).
+Figures in the table come from the fourth attempt of `make signoff` (commit
+`02288c5`), except where the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
 | Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
-| Tile size | planned 28,000 cells | 55,710 final (49,502 synthesized) | `make signoff`, clean build (`runs/clean_build.rst`) |
-| Top's own size | planned 10,000 cells | 15,330 final, 8,889 of them port buffers | `make top-final` (`runs/top_route2.rst`) |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup -19.4 ps at SS (17 generator inputs), hold met (+2.7 ps at FF) | whole `signoff` run of the clean build (`runs/clean_build.rst`) |
-| Setup and hold, top | no negative slack | second pass: setup -42.9 ps, hold met on the old views; flat: setup -42.9 ps, hold -33.6 ps into the tiles. Probe top on corrected views: flow setup -36.8 ps, hold -0.9 ps; flat setup -24.7 ps, hold -8.6 ps | whole `signoff` run of the top, `make flat-timing` (`runs/top_route2.rst`, `runs/clean_build.rst`) |
+| Tile size | planned 28,000 cells | 55,715 final (49,502 synthesized) | fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Top's own size | planned 10,000 cells | 17,816 final: 8,879 port buffers, 3,461 hold buffers, 260 clock buffers, 5,216 others | fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup -18.9 ps at SS (13 generator inputs), hold met (+2.2 ps at FF) | whole `signoff` run of the tile, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Setup and hold, top, both modes, SS and FF | no negative slack | setup -34.8 ps at SS (1,139 endpoints), hold -33.2 ps at SS (scan shift paths into the head); flat: setup -40.3 ps at SS, hold -21.0 ps at FF (-2.4 ps into the tiles) | whole `signoff` run of the top and `make flat-timing`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.257% (clean build; 0.254% before), top 1.573%; both at 1.25 times full load 2.284% (earlier tile) | whole `signoff` run of each level, `make measure-ir` (`runs/clean_build.rst`, `runs/tile_route3.rst`, `runs/top_route2.rst`) |
 | Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
 | Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched` (`runs/measure.rst`) |
-| SLVT cells | at most 28% per level | tile 4.54%, top 2.38% | `make measure-slvt` (tile: `runs/clean_build.rst`; top: `runs/top_route2.rst`) |
-| Tile utilization | 52% | 52.1% (final, frozen outline) | `make measure-utilization` (`runs/clean_build.rst`) |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels` (`runs/top_route2.rst`) |
-| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the clean build's tile (`runs/clean_build.rst`) |
-| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed) | whole `signoff` run of the top (`runs/top_route2.rst`, `runs/mutants.rst`) |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run (`runs/clean_build.rst`, `runs/top_route2.rst`) |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| SLVT cells | at most 28% per level | tile 4.54%, top 3.83% | `make measure-slvt`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Tile utilization | 52% | 52.1% (final, frozen outline) | `make measure-utilization`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed in `runs/mutants.rst`) | whole `signoff` run of the top, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 
 ## Layout of the repository
 
