@@ -247,7 +247,14 @@ failed with setup -40.3 ps at SS (211 endpoints, all top to tile) and hold
 -21.0 ps at FF (11 endpoints, the same shift paths into
 ``u_head.scratch``, which the top's sign-off reads too). Into the tiles,
 flat hold is -2.4 ps at ``gen1_valid``, where the second pass, on views
-written without a SPEF, read -33.6 ps.
+written without a SPEF, read -33.6 ps. The measurements passed but one: SLVT 4.54%
+(tile) and 3.83% (top), tile utilization 52.1%, widest channel 10.368 um,
+gated flops 99.7% and 86.8%, no memory enable idle and 0.066% of cycles at
+full load, idle power 7.7% and partial load 26.5% of full load; the IR sum
+at 1.25 times full load read 3.180% against 3%, from the top's VSS drop.
+``make signoff`` ended with four failed steps: the tile's sign-off (before
+its port skew was listed), the top's sign-off, flat timing and the
+measurements.
 
 Three of the top's misses share one cause. The clock gate
 ``u_head.scratch_gate`` is an ICGx1, and the tree builder put its tree's

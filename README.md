@@ -41,7 +41,8 @@ clock balance of the top's registers); hold on scan shift paths into the
 head's scratch registers (-33.2 ps at SS), the port skew (134.0 ps) and a
 clock slew miss, all three behind one ICGx1 clock gate whose output slew is
 340 ps; VDD passes but VSS drops 2.286% against 2.0% at the ECO's hold
-buffers. The top's tree stage now sizes such gates up (commit `01ca424`),
+buffers, which takes the two levels' sum at 1.25 times full load to 3.180%
+against 3%. The top's tree stage now sizes such gates up (commit `01ca424`),
 which `make signoff` has not yet measured.
 
 Figures in the table come from the fourth attempt of `make signoff` (commit
@@ -55,9 +56,9 @@ Figures in the table come from the fourth attempt of `make signoff` (commit
 | Top's own size | planned 10,000 cells | 17,816 final: 8,879 port buffers, 3,461 hold buffers, 260 clock buffers, 5,216 others | fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | Setup and hold, tile, both modes, SS and FF | no negative slack | setup -18.9 ps at SS (13 generator inputs), hold met (+2.2 ps at FF) | whole `signoff` run of the tile, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | Setup and hold, top, both modes, SS and FF | no negative slack | setup -34.8 ps at SS (1,139 endpoints), hold -33.2 ps at SS (scan shift paths into the head); flat: setup -40.3 ps at SS, hold -21.0 ps at FF (-2.4 ps into the tiles) | whole `signoff` run of the top and `make flat-timing`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.257% (clean build; 0.254% before), top 1.573%; both at 1.25 times full load 2.284% (earlier tile) | whole `signoff` run of each level, `make measure-ir` (`runs/clean_build.rst`, `runs/tile_route3.rst`, `runs/top_route2.rst`) |
-| Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
-| Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power` (`runs/top_route2.rst`) |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.258%, top 0.874% on VDD and 2.286% on VSS; both at 1.25 times full load 3.180% | whole `signoff` run of each level, `make measure-ir`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
 | SLVT cells | at most 28% per level | tile 4.54%, top 3.83% | `make measure-slvt`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
