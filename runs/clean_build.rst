@@ -272,6 +272,53 @@ the narrow window into the tiles, for which no clock balance serves: one
 chain buffer moves hold into the tiles by 10.2 ps at FF and setup by
 18.2 ps at SS.
 
+Fifth attempt, commit ``01ca424``, stopped in the top's ECO
+-----------------------------------------------------------
+
+``make signoff NUM_THREADS=8`` in a second clone, on a copy of the fourth
+attempt's tile and top stages. The top's tree stage sized three clock gates
+up to ICGx4 (``u_arbiter.read_gate``, ``u_head.scratch_gate``,
+``u_head.stage_gate``), and the top reran from its tree stage; the tile's
+stages were up to date, and its sign-off ended SIGNOFF OPEN (23 passed;
+open: slack, clocks, electrical).
+
+On the routed top, extracted, before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, SS
+     - Fourth attempt (ICGx1)
+     - Fifth attempt (ICGx4)
+   * - ``u_head.scratch_gate.gate/GCLK`` slew
+     - 188.5 ps
+     - 55.9 ps
+   * - ``u_head.scratch[27]_reg/CLK`` arrival
+     - 798.0 ps
+     - 732.7 ps
+   * - ``mem_wdata[27]_reg/CLK`` arrival
+     - 817.4 ps
+     - 765.9 ps
+
+So before the ECO the scratch registers were not late in either attempt;
+on the fourth, the gate's slew rose from 188.5 to 340 ps and its registers
+came 134 ps after the mean only after the ECO's clock balance, hold
+buffers and whole route again.
+
+The route stage needed both extra rounds of repair (hold -45.3 ps, then
+setup -23.0 ps with hold -9.8 ps, then +2.4 and +8.3 ps), and extraction
+then read setup -54.0 ps at SS (``mem_port[0]_reg`` to
+``mem_wdata[53]_reg``, its capture clock 52 ps before the launch) and hold
+-43.8 ps at FF. In the ECO the clock balance added three chain buffers for
+a worst of -12.9 ps, and the hold repair stopped at its buffer limit
+(RSZ-0060) after 3,256 buffers. Its incremental global route then ran on
+one thread for over 45 minutes without a line of output, and the run was
+stopped at 04:13, 52 minutes into the ECO (the fourth attempt's whole ECO
+took 17). The incremental route is wasted at the top anyway, since the ECO
+then takes every wire off a level with hardened blocks and routes it again
+whole. The gate sizing stays in the flow, but no top with it has reached
+GDS or sign-off.
+
 The probe top on corrected views
 --------------------------------
 

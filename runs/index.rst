@@ -238,3 +238,13 @@ given once the design is routed.
      - 0
      -
      - ``clean_build.rst``
+   * - clean-5
+     - fei_top
+     - stopped in the ECO (hold repair at its buffer limit, incremental global route not converging)
+     - -54.0 (route, extracted)
+     - -114
+     - -43.8 (route, extracted, FF)
+     - 0
+     - 0
+     -
+     - ``clean_build.rst``
