@@ -42,8 +42,11 @@ head's scratch registers (-33.2 ps at SS), the port skew (134.0 ps) and a
 clock slew miss, all three behind one ICGx1 clock gate whose output slew is
 340 ps; VDD passes but VSS drops 2.286% against 2.0% at the ECO's hold
 buffers, which takes the two levels' sum at 1.25 times full load to 3.180%
-against 3%. The top's tree stage now sizes such gates up (commit `01ca424`),
-which `make signoff` has not yet measured.
+against 3%. The top's tree stage now sizes such gates up (commit `01ca424`). A
+fifth attempt of `make signoff` with it cut that gate's extracted slew on
+the routed top from 188.5 to 55.9 ps, but was stopped in the top's ECO,
+whose hold repair reached its buffer limit and whose incremental global
+route did not converge, so no top with the change has reached GDS.
 
 Figures in the table come from the fourth attempt of `make signoff` (commit
 `02288c5`), except where the run column names another.
