@@ -240,6 +240,12 @@ The top's whole sign-off (``-j 8``, 51 minutes, drc the longest check at
    * - levels
      - open, since the tile's run is OPEN
 
+With the misses listed (and the stale routing row removed), the top's
+sign-off of the same build again with ``--record`` (``-j 6``, 62 minutes,
+at commit ``0d22dc4``) ended::
+
+    SIGNOFF OPEN fei_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, levels
+
 The project's own steps: the reset simulation passed; the scan shift
 simulation passed at both levels (tile 24 chains, 10,671 bits; top 200
 chains of 100 to 380 flops, 91,076 bits, 0 mismatching bits); flat timing

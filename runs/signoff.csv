@@ -19,16 +19,16 @@ fei_top,bench_latency_cycles,10
 fei_top,bench_power_from_ns,6412
 fei_top,bench_power_to_ns,9326
 fei_top,bench_throughput_pct,100
-fei_top,cell_area_um2,1870.38
+fei_top,cell_area_um2,2058.07
 fei_top,core_area_um2,189147
 fei_top,die_area_um2,190259
 fei_top,excepted_endpoints,440
 fei_top,exceptions,16
-fei_top,hold_slack_ns,0.002381
+fei_top,hold_slack_ns,-0.033206
 fei_top,max_delays_ns,11
 fei_top,period_ns,1
-fei_top,power_mw,316.679
-fei_top,setup_slack_ns,-0.042857
+fei_top,power_mw,319.977
+fei_top,setup_slack_ns,-0.034753
 fei_top,synth_cells,4627
 fei_top,timed_endpoints,25292
-fei_top,wire_length_um,184204
+fei_top,wire_length_um,185630

@@ -22,9 +22,9 @@ cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
 The design is **not signed off**. `make signoff` from a clean checkout
 (fourth attempt, commit `02288c5`, `runs/clean_build.rst`) builds both
 levels to GDS, runs `signoff` whole on each and runs every script of the
-project. The tile signs off OPEN (setup, port skew and slew listed); the
-top's sign-off fails on slack, slew, port skew, clock slew and VSS drop,
-each now listed in `signoff/pending`.
+project. Both levels sign off OPEN, every miss listed in `signoff/pending`:
+the tile on setup, port skew and slew, the top on slack, slew, port skew,
+clock slew and VSS drop (and on the tile's open items).
 
 Closed on the tile: routing (0 router violations), hold at every corner,
 IR, clock slew, drc, lvs and every other check of its sign-off but slack,
