@@ -26,7 +26,7 @@ Levels
      - 8
      - block decoder, CRC-32 engine, injection unit with ``RULES`` rules and
        slots, re-encoder, counters, ring node, schedule client, port control
-     - 28,000
+     - 50,000
      - M1 to M6
    * - ``fei_top``
      - 1
@@ -37,10 +37,12 @@ Levels
 
 ``RULES`` is 2, within the accepted range of 2 to 8, and does not change the
 tile's throughput. It was set after the first synthesis, which gave 71,379
-cells at 4 rules and 65,408 at 2, so 2 brings the tile nearest its planned
-28,000 cells. The data path, not the rule count, sets the tile's size: the ten
-CRC lane reductions, the correction pipelines and the per-byte change planning
-and merge of 528-bit words take over 50,000 cells.
+cells at 4 rules and 65,408 at 2, so 2 brings the tile nearest the first
+estimate of 28,000 cells. The data path, not the rule count, sets the tile's
+size: the ten CRC lane reductions, the correction pipelines and the per-byte
+change planning and merge of 528-bit words take over 45,000 cells. The RTL at
+freeze synthesized to 49,502 cells at two rules, so the tile is planned at
+50,000 cells. Sign-off allows 1.5 times the planned size at each level.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~

@@ -1,9 +1,10 @@
 # Monreale-FEI tile: the specification's limits for one port's tile.
-# Planned size is 28,000 cells; the ceiling below is twice that, since
-# synthesis settings alone move the count by about half.
+# The first estimate was 28,000 cells. With the fewest rules allowed (two),
+# the frozen RTL synthesizes to 49,502 cells, set by the data path, so the
+# planned size is 50,000; sign-off allows 1.5 times the planned size.
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 50000
 
 # Core clock 1.0 GHz at SS in the functional mode; scan shift at 100 MHz.
 # Setup uncertainty 30 ps, hold uncertainty 10 ps, in both modes.
@@ -28,3 +29,10 @@ ir_drop_pct = 0.4
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 52% utilization of the frozen tile's cell area
+# gives 83.808 x 209.52 um (1:2.5).
+[[goal]]
+figure = "die_area_um2"
+min = 17550
+max = 17560

@@ -1,10 +1,10 @@
 # Monreale-FEI top: the specification's limits for the strip with its
 # eight tiles, eight schedule memories and the ring head.
-# Planned size of the top's own logic is 10,000 cells; the ceiling below is
-# twice that, since synthesis settings alone move the count by about half.
+# Planned size of the top's own logic is 10,000 cells; sign-off allows 1.5
+# times the planned size.
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 10000
 
 # Core clock 1.0 GHz at SS; ring clock 100 MHz, asynchronous to the core.
 # Scan shift runs every clock at 100 MHz.
@@ -86,3 +86,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: eight frozen tiles at a 94.176 um pitch with the
+# head at the west end give a strip of 851.04 x 223.56 um.
+[[goal]]
+figure = "die_area_um2"
+max = 190260
