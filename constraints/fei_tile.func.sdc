@@ -24,8 +24,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # generator
+# the inputs are registered at the pins, and the top keeps 250 ps of the
+# window for its port buffers and its clock balance against the tiles
 set gen_inputs [get_ports {gen_data[*] gen_valid}]
-set_input_delay {*}$outside -max 500 $gen_inputs
+set_input_delay {*}$outside -max 700 $gen_inputs
 set_input_delay {*}$outside -min 0 $gen_inputs
 
 # pcs and ready

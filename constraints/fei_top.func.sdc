@@ -50,9 +50,9 @@ set_input_delay {*}$ring_outside -max 450 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # core reset, mode and scan ports
-# scan bits 197 to 199 are the chains of the head's ring-clock flops
-set ring_scan_inputs [get_ports {scan_in[197] scan_in[198] scan_in[199]}]
-set ring_scan_outputs [get_ports {scan_out[197] scan_out[198] scan_out[199]}]
+# scan bits 205 to 207 are the chains of the head's ring-clock flops
+set ring_scan_inputs [get_ports {scan_in[205] scan_in[206] scan_in[207]}]
+set ring_scan_outputs [get_ports {scan_out[205] scan_out[206] scan_out[207]}]
 set core_scan_inputs {}
 foreach port [get_ports {scan_in[*]}] {
   if {[lsearch -exact $ring_scan_inputs $port] < 0} {

@@ -222,3 +222,60 @@ The findings whose test is a layout run were checked in the first full pass.
        tile drops 0.254% against its 0.4% share. The first pass, with straps
        at 5.4 um, dropped 0.412% on VSS.
      - the tile's sign-off IR check
+
+Input register
+--------------
+
+The generator inputs are registered at the tile's pins in a stage of their
+own (IN), and the block classes are decoded between that register and S0,
+which grows the tile to eleven stages. The change was reviewed against the
+specification and the interface document by working cycle-by-cycle cases
+through the RTL and a short simulation of one tile.
+
+With a frame open and words back to back, the word that holds the terminate
+is decoded by S1 two cycles after it is accepted, so ``gen_ready`` falls in the
+fourth cycle after that word and three more words are accepted (two before
+the change). All three leave as idle blocks 11 cycles after they were
+accepted, and the root gate closes two cycles after the last of them leaves.
+The same holds with gaps of one to four cycles between words, and with a
+terminate that a start follows in the same word. With no frame open, every
+word accepted after the disable is replaced whole, a start included. After an
+enable, the clear cycle empties the input register with the other stages,
+``gen_ready`` rises one cycle later, and blocks are replaced until the first
+start. A word offered in the first ready
+cycle after a reset is accepted and leaves 11 cycles later, and a reset in
+mid-frame drops the word accepted in the cycle in which ``rst_in`` rises with
+the rest of the pipeline. A word accepted in the last ready cycle of a disable
+sits alone in the input register when flushing begins, and the root gate waits
+for it because ``empty`` includes ``pin_valid``. A copy of the RTL without that
+term closes the gate on the word. Quiet words are still decided at S1 from S0
+and the frame state. The bench measures a latency of 11 cycles and a
+throughput of 100%. None of these cases failed. The scan chains did.
+
+The bench's enable run covers the disable and enable cases. It includes 24
+rounds of single idle words 12 cycles apart, which move by a cycle a round
+against the disable, so that some rounds leave a word alone in the input
+register as flushing begins. The bench's resets run and the four-state reset
+simulation cover the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The tile with the input register synthesizes to 9,634 flops (9,105
+       before, plus 528 data flops and ``pin_valid``), and 24 chains of at
+       most 400 hold 9,600. The scan stitch stage stops with ``9634 scan flops
+       do not fit 24 chains of 400``. The specification's count of about 8,800
+       flops (8,200 before the change) is low.
+     - serious
+     - 25 chains in each tile, at most 386 flops a chain, which widens the
+       top's scan ports to 208 bits. The flop count in the specification is
+       taken from the synthesized netlist.
+     - scan stitch stage of the tile, and the CI check of the placed tile
+       against the scan targets

@@ -11,7 +11,7 @@ Ports of fei_top
 ----------------
 
 Every data port is synchronous to ``core_clk`` and every ring port to
-``ring_clk``. ``RULES`` is 2 and ``SCAN_CHAINS`` (chains per tile) is 24. The
+``ring_clk``. ``RULES`` is 2 and ``SCAN_CHAINS`` (chains per tile) is 25. The
 top has ``TOP_SCAN_CHAINS`` = 8 chains of its own.
 
 .. list-table::
@@ -95,11 +95,11 @@ top has ``TOP_SCAN_CHAINS`` = 8 chains of its own.
      - bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 200
-     - bits 24k to 24k+23 feed tile k's chains, bits 192 to 199 the top's
+     - 208
+     - bits 25k to 25k+24 feed tile k's chains, bits 200 to 207 the top's
    * - ``scan_out``
      - out
-     - 200
+     - 208
      - chain outputs, numbered as ``scan_in``
 
 A transfer happens on a port in every cycle in which its valid and ready are
@@ -194,7 +194,7 @@ Data path
 ---------
 
 Every word accepted at ``gen{k}_data`` in cycle c leaves at ``pcs{k}_data``
-in cycle c+10 with ``pcs{k}_valid`` set, in order, and no other words leave.
+in cycle c+11 with ``pcs{k}_valid`` set, in order, and no other words leave.
 While ``pcs{k}_valid`` is 0, ``pcs{k}_data`` holds the last word sent (its
 value is unspecified from reset to the first word). The tile never stalls a
 word, so ``gen{k}_ready`` depends only on reset and on the port enable.

@@ -68,18 +68,21 @@ In ``shift`` both ``scan_en`` and ``test_mode`` are 1.
 Tile pipeline
 -------------
 
-The tile never stalls. Each of its ten register stages advances in every cycle,
-and a cycle without a word travels as a bubble, so a word at the input pins in
-cycle c is at the output pins in cycle c+10. The requirement allows 12, which
-leaves two stages for timing repair.
+The tile never stalls. Each of its eleven register stages advances in every
+cycle, and a cycle without a word travels as a bubble, so a word at the input
+pins in cycle c is at the output pins in cycle c+11. The requirement allows 12,
+which leaves one stage for timing repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
+   * - IN
+     - input register at the pins, with no logic ahead of it
    * - S0
-     - input register, clocked only when a word is accepted
+     - class of each block (data, idle, other control, start, terminate and its
+       length, ordered set), clocked only when a word is accepted
    * - S1
      - block decode: class of each block, sync header check, frame tracking and
        byte count, data bytes normalized into lanes, CRC byte masks, the two
@@ -278,8 +281,8 @@ byte for 31 core cycles, longer than a packet takes to go round the ring.
 
 Disabling a port is done by the tile's port control. It keeps ``gen_ready``
 high until S1 has seen the open frame close, asks S1 to replace every later
-block with an idle, drops ``gen_ready``, waits until the ten stages hold no
-word, and then closes the tile's root clock gate. Enabling opens the gate,
+block with an idle, drops ``gen_ready``, waits until the eleven stages hold
+no word, and then closes the tile's root clock gate. Enabling opens the gate,
 clears the frame, CRC, merge and slot state for one cycle and then raises
 ``gen_ready``. The ring node, the registers, the counters and every
 feedthrough register (ring forward and return, request chain, schedule bus,
@@ -296,15 +299,20 @@ access, so no register misses a reset or a write. Rule slots, counters and
 registers are gated by their own enables. The target is 85% of flops behind a
 gate.
 
-S0 is gated by the accepted word. A word is quiet when all eight of its blocks
-are idle blocks, no frame is open and no bad control code waits for lane 0. A
-quiet word changes no frame state, is not counted and leaves the tile as eight
-idle blocks. S1 decides this from the S0 register and the frame state, not from
-the input pins. In the first routed tile a gate's clock pin sees the edge at
-about 370 ps, against the 577 ps mean arrival at the registers from which the
-500 ps input budget counts, so an enable taken from ``gen_data`` would have
-under 200 ps after the gate's setup time for the input buffer and the idle
-compare.
+The input register stands behind the root gate alone, and its enable is the
+root gate's. Every input pin of the generator interface drives one flop and
+nothing else, so no gate enable or block class is computed from the pins. In
+the first routed tile a gate's clock pin saw the edge about 200 ps before the
+mean arrival at the registers, which leaves an enable taken from the pins too
+little time, and the block classes between the pins and S0 took the whole
+input window of the fourth full build (setup -18.9 ps at SS). The accepted word
+is registered beside the data (``pin_valid``), and S0 is gated by that
+register.
+
+A word is quiet when all eight of its blocks are idle blocks, no frame is open
+and no bad control code waits for lane 0. A quiet word changes no frame state,
+is not counted and leaves the tile as eight idle blocks. S1 decides this from
+the S0 register and the frame state, not from the input pins.
 
 Every stage from S1 to S8 carries a live flag beside its valid bit, both on the
 ungated branch. The live flag is the valid bit cleared for a quiet word. The
@@ -319,17 +327,19 @@ standing for the answer of no cut and no flip.
 Each lane of the S9 output register has its own gate and a flag that records
 whether the lane holds the idle block. A valid word clocks the lane unless the
 lane already holds the idle block and the word leaves it idle, so the pins see
-exactly the word they would otherwise get. In the idle workload only S0, the
-valid and live flags and the ungated control are clocked.
+exactly the word they would otherwise get. In the idle workload only the input
+register, S0, the valid and live flags and the ungated control are clocked.
 
 Scan
 ~~~~
 
 Scan is full and muxed-D. The flow swaps each flop for a scan flop and
 stitches chains by location, each inside one clock domain, so no lock-up latch
-is needed. The tile declares ``SCAN_CHAINS`` = 24 chains in its RTL for about
-8,200 flops, none over 400. The top declares 8 chains of its own. The
-synchronizer flops are not scanned.
+is needed. The tile declares ``SCAN_CHAINS`` = 25 chains in its RTL for
+9,634 flops, 386 or fewer to a chain against the limit of 400. The 24 chains
+of the frozen RTL held its 9,105 flops, but not the 529 of the input register
+as well. The top declares 8 chains of its own. The synchronizer flops are not
+scanned.
 
 Top
 ---
@@ -370,7 +380,7 @@ with 10.368 um channels, and the strip is 851.04 x 223.56 um (3.8:1).
 
 The south edge carries ``gen_data`` in bit order with block 0 at the west end,
 then ``gen_valid``, ``gen_ready`` and the scan inputs. The north edge carries
-``pcs_data`` in the same order, ``pcs_valid`` and the scan outputs. About 554
+``pcs_data`` in the same order, ``pcs_valid`` and the scan outputs. About 555
 pins on an 85 um edge give one pin per 0.31 um on each of M3 and M5, the two
 vertical layers that the pins alternate on. The west edge carries the clock,
 the reset chain input, the forward ring input, the return ring output, the
@@ -378,7 +388,8 @@ schedule bus input and the request output, and the east edge the matching
 opposite ends.
 
 Inside the tile the data path runs from south to north, lanes lie west to
-east in bit order, and the stages are stacked S0 to S9 from south to north.
+east in bit order, and the stages are stacked from south to north, the input
+register in a band along the south pins and then S0 to S9.
 The CRC combine network, the loop, the corrections and the rule slots sit in a
 band across the middle. The ring node and the feedthrough registers lie along
 the west and east edges.
@@ -440,7 +451,7 @@ loaded with 4 fF.
      - Tile
    * - ``gen`` data and valid (input delay)
      - 450 ps
-     - 500 ps
+     - 700 ps
    * - ``gen_ready``, ``pcs`` data and valid (output delay)
      - 400 ps
      - 450 ps
@@ -451,8 +462,16 @@ loaded with 4 fF.
      - 5 ns on ``ring_clk``
      - none
 
-The tile's budgets are the top's plus 50 ps for the port buffer in the band and
-the wire of about 10 um to the tile pin. Every output between tiles leaves a
+The tile's output budgets are the top's plus 50 ps for the port buffer in the
+band and the wire of about 10 um to the tile pin. The generator inputs are
+registered at the tile's pins, so inside the tile they need only the input
+buffer, the wire to the input register in the south band and its setup time,
+under 100 ps at SS. The tile's input budget of 700 ps leaves it 270 ps of the
+cycle after the 30 ps of uncertainty, and it leaves the top 250 ps beyond its
+own 450 ps for the port buffer, the wire to the tile pin and the balance of the
+tiles' clock against the top's registers. The minimum input delay stays 0, so
+the tile must clock its input registers no later than its mean arrival. Every
+output between tiles leaves a
 register, so the driving tile keeps 300 ps for its clock-to-output and output
 buffer, the receiving tile's input logic gets 650 ps, and 50 ps is left for the
 channel wire. In ``shift`` every port has 5 ns each way on the 10 ns clocks.

@@ -4,7 +4,7 @@ import sys
 from collections import deque, namedtuple
 
 RULES = 2
-LATENCY = 10
+LATENCY = 11
 LOOKAHEAD_CYCLES = 5
 GAP_CYCLES = 5
 MIN_FRAME = 64

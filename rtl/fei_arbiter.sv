@@ -49,6 +49,7 @@ module fei_arbiter #(
   logic        fetch_clk;
   logic        read_clk;
   logic        sched_clk;
+  logic [7:0]  ring_read_select;
 
   // pending requests, one per port and slot
   for (genvar p = 0; p < 8; p++) begin : port
@@ -195,7 +196,23 @@ module fei_arbiter #(
     assign ram_addr[8*p +: 8] = fetch_here ? fetch_index : ring_index;
   end
 
-  assign ring_rdata = ram_rd[64*ring_port +: 64];
+  // The head reads ring_rdata only in the cycle after its access was granted,
+  // and ring_port holds its value through both cycles, so the read select is
+  // taken one-hot from a register, as sched_entry takes read_port. Decoded
+  // from ring_port in the same cycle, it led the worst setup path of the top
+  // through the packet register's hold buffers and across a memory column.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      ring_read_select[p] <= ring_port == 3'(p);
+    end
+  end
+
+  always_comb begin
+    ring_rdata = 64'd0;
+    for (int p = 0; p < 8; p++) begin
+      ring_rdata = ring_rdata | ({64{ring_read_select[p]}} & ram_rd[64*p +: 64]);
+    end
+  end
 
   // entry read in the cycle after the fetch, sent east with hop = port
   fei_clock_gate read_gate (

@@ -29,6 +29,8 @@ module fei_datapath #(
   localparam int LATE_BITS = 32;
   localparam int AHEAD_BITS = 36;
 
+  logic [527:0] pin_data;
+  logic         pin_valid;
   logic         s0_clk;
   logic         s0_valid;
   logic [527:0] s0_data;
@@ -127,9 +129,24 @@ module fei_datapath #(
   logic [11:0]  ahead_tail;
   logic [191:0] ahead_mask;
 
-  // S0 input register keeps the block classes beside the word, which shortens S1
+  // input register
+  // the pins drive flops and nothing else, so the whole input budget is left
+  // to the top's port buffers and the tile's clock skew
+  always_ff @(posedge clk) begin
+    pin_data <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_accept;
+    end
+  end
+
+  // S0 keeps the block classes beside the word, which shortens S1
   fei_dp_classify u_classify (
-    .data(in_data),
+    .data(pin_data),
     .is_data(in_is_data),
     .is_idle(in_is_idle),
     .is_control(in_is_control),
@@ -141,13 +158,13 @@ module fei_datapath #(
 
   fei_clock_gate u_s0_gate (
     .clk(clk),
-    .enable(rst | in_accept),
+    .enable(rst | pin_valid),
     .test_enable(scan_en),
     .gated_clk(s0_clk)
   );
 
   always_ff @(posedge s0_clk) begin
-    s0_data <= in_data;
+    s0_data <= pin_data;
     s0_is_data <= in_is_data;
     s0_is_idle <= in_is_idle;
     s0_is_control <= in_is_control;
@@ -161,7 +178,7 @@ module fei_datapath #(
     if (rst || clear) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= in_accept;
+      s0_valid <= pin_valid;
     end
   end
 
@@ -446,7 +463,7 @@ module fei_datapath #(
     end
   end
 
-  // a word accepted now counts, so the root gate never closes on it
-  assign empty = ~(in_accept | s0_valid | s1_valid | (|stage_valid) | s8_valid | out_valid);
+  // every stage from the input register on, so the root gate never closes on a word
+  assign empty = ~(pin_valid | s0_valid | s1_valid | (|stage_valid) | s8_valid | out_valid);
 
 endmodule

@@ -1,6 +1,6 @@
 module fei_tile #(
   parameter int RULES = 2,
-  parameter int SCAN_CHAINS = 24
+  parameter int SCAN_CHAINS = 25
 ) (
   input  logic core_clk,
   input  logic scan_en,

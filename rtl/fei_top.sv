@@ -52,8 +52,8 @@ module fei_top (
   output logic         ring_out_valid,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [199:0] scan_in,
-  output logic [199:0] scan_out
+  input  logic [207:0] scan_in,
+  output logic [207:0] scan_out
 );
 
   logic         core_rst;
@@ -257,14 +257,14 @@ module fei_top (
   assign req_index[8] = 64'd0;
 
   // the top's own chains, stitched by the flow
-  assign scan_out[199:192] = 8'd0;
+  assign scan_out[207:200] = 8'd0;
 
   // tiles in port order, west to east
   fei_tile u_tile0 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:0]),
-    .scan_out(scan_out[23:0]),
+    .scan_in(scan_in[24:0]),
+    .scan_out(scan_out[24:0]),
     .gen_data(gen0_data),
     .gen_valid(gen0_valid),
     .gen_ready(gen0_ready),
@@ -303,8 +303,8 @@ module fei_top (
   fei_tile u_tile1 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:24]),
-    .scan_out(scan_out[47:24]),
+    .scan_in(scan_in[49:25]),
+    .scan_out(scan_out[49:25]),
     .gen_data(gen1_data),
     .gen_valid(gen1_valid),
     .gen_ready(gen1_ready),
@@ -343,8 +343,8 @@ module fei_top (
   fei_tile u_tile2 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[71:48]),
-    .scan_out(scan_out[71:48]),
+    .scan_in(scan_in[74:50]),
+    .scan_out(scan_out[74:50]),
     .gen_data(gen2_data),
     .gen_valid(gen2_valid),
     .gen_ready(gen2_ready),
@@ -383,8 +383,8 @@ module fei_top (
   fei_tile u_tile3 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[95:72]),
-    .scan_out(scan_out[95:72]),
+    .scan_in(scan_in[99:75]),
+    .scan_out(scan_out[99:75]),
     .gen_data(gen3_data),
     .gen_valid(gen3_valid),
     .gen_ready(gen3_ready),
@@ -423,8 +423,8 @@ module fei_top (
   fei_tile u_tile4 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[119:96]),
-    .scan_out(scan_out[119:96]),
+    .scan_in(scan_in[124:100]),
+    .scan_out(scan_out[124:100]),
     .gen_data(gen4_data),
     .gen_valid(gen4_valid),
     .gen_ready(gen4_ready),
@@ -463,8 +463,8 @@ module fei_top (
   fei_tile u_tile5 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[143:120]),
-    .scan_out(scan_out[143:120]),
+    .scan_in(scan_in[149:125]),
+    .scan_out(scan_out[149:125]),
     .gen_data(gen5_data),
     .gen_valid(gen5_valid),
     .gen_ready(gen5_ready),
@@ -503,8 +503,8 @@ module fei_top (
   fei_tile u_tile6 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[167:144]),
-    .scan_out(scan_out[167:144]),
+    .scan_in(scan_in[174:150]),
+    .scan_out(scan_out[174:150]),
     .gen_data(gen6_data),
     .gen_valid(gen6_valid),
     .gen_ready(gen6_ready),
@@ -543,8 +543,8 @@ module fei_top (
   fei_tile u_tile7 (
     .core_clk(core_clk),
     .scan_en(scan_en),
-    .scan_in(scan_in[191:168]),
-    .scan_out(scan_out[191:168]),
+    .scan_in(scan_in[199:175]),
+    .scan_out(scan_out[199:175]),
     .gen_data(gen7_data),
     .gen_valid(gen7_valid),
     .gen_ready(gen7_ready),

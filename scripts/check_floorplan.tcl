@@ -53,7 +53,7 @@ proc finish {} {
 set targets {
   fei_tile {
     width 83.808 max_height 209.52 max_utilization 55.0 edge_keepout 1.0
-    max_routing_layer M6 supply_pin_layer M6 declared_chains 24
+    max_routing_layer M6 supply_pin_layer M6 declared_chains 25
   }
   fei_top {
     max_height 230.0 max_utilization 70.0 channel 10.0 max_channel 12.0 pin_keepout 2.0 pin_side_logic 10.0
@@ -512,7 +512,7 @@ if {$level eq "fei_top"} {
     regexp {\[(\d+)\]} [$a getName] -> x
     regexp {\[(\d+)\]} [$b getName] -> y
     expr {$x - $y}
-  }}} $chain_inputs] 192 end]
+  }}} $chain_inputs] 200 end]
 }
 set declared [llength $chain_inputs]
 if {$declared != [dict get $target declared_chains]} {

@@ -40,7 +40,12 @@ to_ns = "power_to_ns"
 
 # port budgets of the tile, derived from the top's in the specification
 [[timing.port]]
-name = ["gen_data*", "gen_valid", "scan_in*", "scan_en"]
+name = ["gen_data*", "gen_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 

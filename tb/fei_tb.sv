@@ -47,8 +47,8 @@ module fei_tb;
   wire ring_out_valid;
   logic scan_en = 0;
   logic test_mode = 0;
-  logic [199:0] scan_in = '0;
-  wire [199:0] scan_out;
+  logic [207:0] scan_in = '0;
+  wire [207:0] scan_out;
 
   fei_top dut (
     .core_clk       (core_clk),
@@ -1896,6 +1896,29 @@ module fei_tb;
     read_counters(p, 0, 1);
   endtask
 
+  // Idle words 12 cycles apart, so that in some phase of the disable the last
+  // word accepted is alone in the input register when gen_ready falls, and the
+  // root gate must still wait for it. The request leaves on a ring edge, and
+  // the words move by a cycle a round against it.
+  task automatic disable_lone_word(int p);
+    ring_txn t;
+    port_drain(p);
+    for (int k = 0; k < 24; k++) begin
+      @(posedge ring_clk);
+      t = request(1, p + 1, 'h0000, 32'h2);
+      for (int w = 0; w < 30; w++) begin
+        stim[p].next_gap = (w == 0) ? 11 + k % 12 : 11;
+        stim[p].idles(8);
+      end
+      txn_wait(t);
+      cycles(40);
+      flush_port(p);
+      ctrl_wait(p, 1, 1);
+      cycles(20);
+    end
+    port_drain(p);
+  endtask
+
   int ctrl_ports[$] = '{0, 2, 5, 7};
 
   task automatic run_enable();
@@ -1915,6 +1938,7 @@ module fei_tb;
       enable_mid_frame(2);
       enable_between_frames(5);
     join
+    disable_lone_word(5);
     feeding = 0;
     drain();
     read_counters(0, 0, 1);

@@ -2,7 +2,7 @@ package fei_tb_pkg;
 
   localparam int PORTS = 8;
   localparam int RULES = 2;
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 11;
   localparam int LOOKAHEAD = 5;
   localparam int FETCH_CYCLES = 60;
   localparam int COUNTERS = 7 + RULES;

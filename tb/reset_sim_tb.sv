@@ -4,7 +4,7 @@ module reset_sim_tb;
   timeprecision 1ps;
 
   localparam int PORTS = 8;
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 11;
   localparam int READY_CYCLES = 16;
   localparam int SETTLE_CYCLES = 16;
   localparam int RESET_NS = 60;
@@ -44,8 +44,8 @@ module reset_sim_tb;
   wire ring_out_valid;
   logic scan_en;
   logic test_mode;
-  logic [199:0] scan_in;
-  wire [199:0] scan_out;
+  logic [207:0] scan_in;
+  wire [207:0] scan_out;
 
   fei_top dut (
     .core_clk(core_clk),
