@@ -176,15 +176,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock tree: $resized delay buffers resized to [$small_buffer getName]"
 estimate_parasitics -placement
 
-# port registers near the mean
+# port register windows
 # Sign-off holds every register on a port path to within 50 ps of the mean
-# arrival. A port register clocked more than 42 ps late at SS sits behind a
-# chain of the balancing's delay buffers (the schedule client's output
-# registers were 84 ps late in the first pass): buffers are taken from the
-# upstream end of that chain, about 19 ps each, until its latest port
-# register is within 30 ps. A port register clocked more than 42 ps early
-# gets buffers of its own in front of its clock pin, about 12 ps each, to
-# bring it within 30 ps.
+# arrival at every corner. The generator inputs have a minimum input delay of
+# 0 and run from the pin straight into a flop, so an input register must be
+# clocked before the mean: input registers are kept 10 to 40 ps early, output
+# registers within 25 ps of the mean, and a register on both kinds of path
+# 10 to 25 ps early. A register late of its window sits behind a chain of the
+# balancing's delay buffers, and buffers are taken from the upstream end of
+# that chain, about 19 ps each at SS; one early of it gets buffers of its own
+# in front of its clock pin, about 12 ps each. The worse of SS and FF decides.
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -250,17 +251,37 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend output_nets [$bterm getNet]
   }
 }
-set port_clock_pins {}
-foreach inst [concat [dict values [registers_after $input_nets]] [dict values [registers_before $output_nets]]] {
-  dict set port_clock_pins "[string map {\\ {}} [$inst getName]]/CLK" $inst
+
+# window of each port register: {earliest latest} in ps against the mean
+set windows {}
+foreach inst [dict values [registers_before $output_nets]] {
+  dict set windows "[string map {\\ {}} [$inst getName]]/CLK" [list $inst -25.0 25.0]
+}
+foreach inst [dict values [registers_after $input_nets]] {
+  set pin "[string map {\\ {}} [$inst getName]]/CLK"
+  if {[dict exists $windows $pin]} {
+    dict set windows $pin [list $inst -25.0 -10.0]
+  } else {
+    dict set windows $pin [list $inst -40.0 -10.0]
+  }
 }
 
-proc arrivals_ss {} {
+# offset of each register from the mean at SS and FF, in ps
+proc mean_offsets {} {
   set arrivals {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners ss]]
+    dict for {corner time} $corners {
+      dict set arrivals $corner [get_full_name $pin] [sta::time_sta_ui $time]
+    }
   }
-  return $arrivals
+  set offsets {}
+  dict for {corner pins} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins {
+      dict lappend offsets $pin [expr {$time - $mean}]
+    }
+  }
+  return $offsets
 }
 
 # the balancing's delay buffers on the clock path above a register, nearest
@@ -293,16 +314,16 @@ proc chain_above {inst} {
 
 set late_removed 0
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [arrivals_ss]
-  set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set offsets [mean_offsets]
   set cuts {}
-  dict for {pin inst} $port_clock_pins {
-    if {![dict exists $arrivals $pin]} continue
-    set late [expr {[dict get $arrivals $pin] - $mean_ss}]
-    if {$late < 42} continue
+  dict for {pin window} $windows {
+    lassign $window inst earliest latest
+    if {![dict exists $offsets $pin]} continue
+    set late [expr {[tcl::mathfunc::max {*}[dict get $offsets $pin]] - $latest}]
+    if {$late <= 0} continue
     set chain [chain_above $inst]
     if {![llength $chain]} continue
-    set count [expr {min([llength $chain], int(ceil(($late - 30) / 19.0)))}]
+    set count [expr {min([llength $chain], int(ceil($late / 19.0)))}]
     set key [[lindex $chain 0] getName]
     if {![dict exists $cuts $key] || [lindex [dict get $cuts $key] 0] < $count} {
       dict set cuts $key [list $count $chain]
@@ -333,26 +354,49 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "clock tree: $late_removed delay buffers taken from the chains above late port registers"
 
-set arrivals [arrivals_ss]
-set mean_ss [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+# early registers on one leaf net share their delay buffers
+set offsets [mean_offsets]
+set groups {}
+dict for {pin window} $windows {
+  lassign $window inst earliest latest
+  if {![dict exists $offsets $pin]} continue
+  set early [expr {$earliest - [tcl::mathfunc::min {*}[dict get $offsets $pin]]}]
+  set room [expr {$latest - [tcl::mathfunc::max {*}[dict get $offsets $pin]]}]
+  if {$early <= 0} continue
+  set count [expr {min(4, int(ceil($early / 12.0)), int(floor($room / 12.0)))}]
+  if {$count <= 0} continue
+  set net [get_full_name [get_nets -of_objects [sta::find_pin $pin]]]
+  dict lappend groups [list $net $count] $pin
+}
 set delayed_pins 0
 set delay_buffers 0
-foreach pin [dict keys $port_clock_pins] {
-  if {![dict exists $arrivals $pin]} continue
-  set early [expr {$mean_ss - [dict get $arrivals $pin]}]
-  if {$early < 42} continue
-  set count [expr {min(3, int(ceil(($early - 30) / 12.0)))}]
+dict for {key pins} $groups {
+  lassign $key net count
+  set size [expr {[llength $pins] <= 2 ? "BUFx2" : [llength $pins] <= 8 ? "BUFx4" : "BUFx8"}]
   for {set step 0} {$step < $count} {incr step} {
-    set net [get_full_name [get_nets -of_objects [sta::find_pin $pin]]]
-    insert_buffer -net $net -load_pins [sta::find_pin $pin] -buffer_cell [cell_name BUFx2 L] \
+    set loads [lmap pin $pins {sta::find_pin $pin}]
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    insert_buffer -net $net -load_pins $loads -buffer_cell [cell_name $size L] \
       -buffer_name port_clock_delay_$delay_buffers
     incr delay_buffers
   }
-  incr delayed_pins
+  incr delayed_pins [llength $pins]
 }
 estimate_parasitics -placement
-puts [format "clock tree: %d port registers, mean %.1f ps at SS, %d buffers before %d early ones" \
-  [dict size $port_clock_pins] $mean_ss $delay_buffers $delayed_pins]
+
+# what is left outside the windows
+set offsets [mean_offsets]
+set stray 0
+dict for {pin window} $windows {
+  lassign $window inst earliest latest
+  if {![dict exists $offsets $pin]} continue
+  set values [dict get $offsets $pin]
+  if {[tcl::mathfunc::min {*}$values] < $earliest - 5 || [tcl::mathfunc::max {*}$values] > $latest + 5} {
+    incr stray
+  }
+}
+puts [format "clock tree: %d port registers, %d buffers before %d early ones, %d outside their window by more than 5 ps" \
+  [dict size $windows] $delay_buffers $delayed_pins $stray]
 detailed_placement
 
 # port budgets follow the tree
@@ -368,7 +412,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal after the tree: $message"
 }

@@ -23,27 +23,31 @@ set memory_stack_gap 0.96
 # mean at SS (ps) before it is fed from higher up the tree; a late memory
 # clock takes hold buffers on the memory inputs
 set memory_clock_late 20
+# clock tree: a clock gate's root buffer stands at most this far from the
+# gate (um), and a register on a port at most this far from the registers'
+# mean at SS (ps), half the sign-off limit of 50 ps
+set gate_reach 5.0
+set port_register_skew 25
 
 # taps
 set tap_distance 25
 set tap_halo_x 0.54
 set bare_row_tap_step 20.0
 
-# scan chains of the top's own flops: scan_in and scan_out bits 192 to 196
-# on core_clk, 197 to 199 on ring_clk
+# scan chains of the top's own flops: scan_in and scan_out bits 200 to 204
+# on core_clk, 205 to 207 on ring_clk
 set scan_chain_clocks {core_clk 5 ring_clk 3}
 
 # clock tree: the tiles' registers lead the top's mean arrival by this much
 # at SS (ps), on the placement estimates of the tree stage
-# Global route reads the top's register tree about 100 ps slower at SS than
-# those estimates (mean 885 against 787 ps on a clean build), and the
-# generator input ports, whose budgets count from that tree, then missed
-# setup into the tiles by 28.3 ps there, so the route stage stopped before
-# detailed routing. With the top's registers ahead of the tiles' by 10 ps
-# instead of 15 ps behind, those paths start detailed routing near zero; the
-# ECO stage balances the top against the tiles again on extracted
-# parasitics, under which the tree reads faster than on either estimate.
-set tile_lead -10
+# The tiles register the generator inputs at their pins and clock those
+# registers 10 to 40 ps before their own mean, so the inputs' setup into the
+# tiles keeps about 300 ps and no longer sets the balance. What is left is
+# hold on both sides at FF: into the tiles from the generator ports, whose
+# budget counts from the top's mean, and out of the tiles' output registers
+# to the PCS ports, which have about 45 ps of clock-to-output and buffer
+# delay against a hold budget of 10 ps. A lead of 10 ps splits the two.
+set tile_lead 10
 
 # pins
 set west_pin_layer M4

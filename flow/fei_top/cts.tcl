@@ -58,7 +58,12 @@ estimate_parasitics -placement
 # far clock pins
 # The first pass's ring-clock leaves reached 75 ps of slew at TT (31 pins).
 source [file dirname [info script]]/../scripts/far_clock_pins.tcl
-buffer_far_clock_pins 30.0 20.0 [cell_name BUFx4 L]
+set memory_boxes {}
+foreach iterm $memory_pins {
+  set box [[$iterm getInst] getBBox]
+  lappend memory_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+buffer_far_clock_pins 30.0 20.0 [cell_name BUFx4 L] $memory_boxes
 
 # clock gate drive
 # The tree builder puts a gated tree's root buffer among the gate's
@@ -86,6 +91,38 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: $gates_sized clock gates sized up"
+
+# gated roots beside their gates
+# The x4 gate above still drove its root buffer across a memory column: in
+# the fourth clean build u_head.scratch_gate stood at (29.2, 85.0) after this
+# stage, on the far side of u_ram3 from its root buffer at (53.7, 85.0), and
+# its registers came 134 ps after the mean at SS in sign-off. Each gated
+# tree's root buffer is therefore set beside its gate, so that the gate
+# drives a stub and the buffer drives the way to the registers, and both are
+# fixed so that the legalization and repair of this stage keep them together.
+proc gate_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [string match BUF* [[$load getMaster] getName]]} {
+        lappend roots $inst $load
+      }
+    }
+  }
+  return $roots
+}
+set roots_moved 0
+foreach {gate root} [gate_roots] {
+  if {[distance [inst_centre $gate] [inst_centre $root]] <= $gate_reach} continue
+  lassign [$gate getLocation] gate_x gate_y
+  $root setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+  incr roots_moved
+}
+puts "clock tree: $roots_moved gated root buffers set beside their gates"
 
 # tile tree
 # The tile clock pins stand in a row just above the south band, one in each
@@ -145,6 +182,10 @@ foreach iterm $tile_pins {
 }
 set tile_root [$block findInst clock_tile_0]
 detailed_placement
+foreach {gate root} [gate_roots] {
+  $gate setPlacementStatus FIRM
+  $root setPlacementStatus FIRM
+}
 
 # memories on the nearest leaf of the register tree
 # a clock buffer with no clock gate between it and the port
@@ -304,13 +345,13 @@ proc latency_gap {corner} {
 proc memory_pin_arrival {iterm corner} {
   return [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
 }
-set memory_target [register_mean ss]
-set memory_moves 0
-foreach {iterm buffer} $memory_feeds {
-  set input [$buffer findITerm A]
-  set first [memory_pin_arrival $iterm ss]
-  set arrival $first
-  while {$arrival - $memory_target > $memory_clock_late} {
+
+# moves a buffer's input up the tree, a level at a time, while its pin comes
+# more than late after target and each move brings the pin nearer
+proc feed_earlier {input pin target late} {
+  set arrival [pin_arrival $pin ss]
+  set moves 0
+  while {$arrival - $target > $late} {
     set net [$input getNet]
     set driver ""
     foreach other [$net getITerms] {
@@ -324,18 +365,55 @@ foreach {iterm buffer} $memory_feeds {
     $input disconnect
     $input connect $up
     estimate_parasitics -placement
-    set moved [memory_pin_arrival $iterm ss]
-    if {abs($moved - $memory_target) >= abs($arrival - $memory_target)} {
+    set moved [pin_arrival $pin ss]
+    if {abs($moved - $target) >= abs($arrival - $target)} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
       break
     }
     set arrival $moved
-    incr memory_moves
+    incr moves
   }
-  puts [format "clock tree: %s clock pin %.1f ps at SS, %.1f ps before the depth pass, register mean %.1f ps" \
-    [[$iterm getInst] getName] $arrival $first $memory_target]
+  return [list $arrival $moves]
+}
+
+# registers that launch into the memories or capture from them
+proc memory_registers {} {
+  set memories [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
+  set inputs [get_pins -of_objects $memories -filter "direction == input"]
+  set outputs [get_pins -of_objects $memories -filter "direction == output"]
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[regexp {/CLK$} [get_full_name $pin]]} {
+      dict set clocks [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set clocks [get_full_name $cell]/CLK 1
+    }
+  }
+  return [dict keys $clocks]
+}
+
+# The memories are timed against the registers they exchange data with
+# (the head's packet and stage registers, the arbiter's fetch and read
+# registers), so their clock pins aim at the mean of those registers.
+set memory_partners [memory_registers]
+if {[llength $memory_partners] < 8} {
+  stage_fail "clock tree: found [llength $memory_partners] registers on the memories' paths"
+}
+set memory_target [expr {[tcl::mathop::+ {*}[lmap pin $memory_partners {pin_arrival $pin ss}]] / [llength $memory_partners]}]
+set memory_moves 0
+foreach {iterm buffer} $memory_feeds {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set first [pin_arrival $pin ss]
+  lassign [feed_earlier [$buffer findITerm A] $pin $memory_target $memory_clock_late] arrival moves
+  incr memory_moves $moves
+  puts [format "clock tree: %s clock pin %.1f ps at SS, %.1f ps before the depth pass, its %d registers' mean %.1f ps" \
+    [[$iterm getInst] getName] $arrival $first [llength $memory_partners] $memory_target]
 }
 puts "clock tree: $memory_moves memory feeds moved one level up"
 
@@ -446,6 +524,62 @@ while {abs($gap + $tile_lead) > 8 && $chain_buffers < 80} {
 }
 puts [format "clock tree: %d delay buffers before the %s, gap %.1f ps at SS, %.1f ps at FF" \
   $chain_buffers $delayed $gap [latency_gap ff]]
+
+# registers on the ports
+# The port budgets count from the registers' mean, and sign-off holds every
+# register on a port within 50 ps of it. The tree builder clocks the ungated
+# registers after the gated ones (the reset synchronizers came 85 ps after
+# the mean at SS at this stage of the fourth clean build), so a port register
+# more than port_register_skew late gets a leaf buffer of its own, fed a
+# level up the tree until it comes near the mean.
+proc port_registers {} {
+  set flops [concat [get_cells -filter "ref_name =~ SDF*" *] [get_cells -filter "ref_name =~ DFF*" *]]
+  set clocks {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -from [all_inputs -no_clocks] -to $flops -group_path_count 1000 -endpoint_path_count 1] {
+    dict set clocks [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK 1
+  }
+  foreach path [find_timing_paths -path_delay max -scenes ss -from $flops -to [all_outputs] -group_path_count 1000 -endpoint_path_count 1] {
+    dict set clocks [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK 1
+  }
+  return [dict keys $clocks]
+}
+set port_pins [port_registers]
+if {![llength $port_pins]} {
+  stage_fail "clock tree: no register on a port of the top"
+}
+set port_target [register_mean ss]
+set port_master [$db findMaster [cell_name BUFx4 L]]
+set port_buffers 0
+foreach pin $port_pins {
+  set first [pin_arrival $pin ss]
+  if {$first - $port_target <= $port_register_skew} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+  set clock_input [$inst findITerm CLK]
+  set leaf ""
+  foreach iterm [[$clock_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    puts "clock tree: $pin is [format %.1f [expr {$first - $port_target}]] ps late and hangs on no buffer"
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master clock_port_$port_buffers]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_port_net_$port_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $clock_input disconnect
+  $clock_input connect $net
+  estimate_parasitics -placement
+  lassign [feed_earlier [$buffer findITerm A] $pin $port_target $port_register_skew] arrival moves
+  incr port_buffers
+  puts [format "clock tree: %s %.1f ps at SS, %.1f ps before, register mean %.1f ps" $pin $arrival $first $port_target]
+}
+puts "clock tree: [llength $port_pins] port registers, $port_buffers given a leaf of their own"
 detailed_placement
 
 # port budgets follow the tree
@@ -457,7 +591,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal after the tree: $message"
 }
@@ -466,6 +599,16 @@ global_connect
 check_supplies
 check_macros
 check_constraints
+set strays {}
+foreach {gate root} [gate_roots] {
+  set reach [distance [inst_centre $gate] [inst_centre $root]]
+  if {$reach > $gate_reach + 2.0} {
+    lappend strays [format "%s %.1f um from %s" [$gate getName] $reach [$root getName]]
+  }
+}
+if {[llength $strays]} {
+  stage_fail "clock tree: gated roots away from their gates:\n[join $strays \n]"
+}
 write_checkpoint [flow_env OUT]
 
 # summary
@@ -509,6 +652,9 @@ foreach corner $flow_corners {
     lappend memories [pin_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
   }
   puts $file [format "%-40s %s" "memory clock pins at $label (ps)" [format "%.1f to %.1f" [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]]
+  set mean [register_mean $corner]
+  set offsets [lmap pin $port_pins {expr {[pin_arrival $pin $corner] - $mean}}]
+  puts $file [format "%-40s %s" "port registers off the mean at $label (ps)" [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]]
 }
 close $file
 

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
   }
 }
 set tile_low [tcl::mathfunc::min {*}$tile_low]
+set tile_low_x [[[$block findInst u_tile0] getBBox] xMin]
 set tile_high [tcl::mathfunc::max {*}$tile_high]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -89,6 +90,57 @@ foreach band {south north} {
 }
 puts "place: [llength $held] port buffers set in the bands"
 
+# tile 0 reset beside its pin
+# The head's register for tile 0's reset, with the inverter after its QN,
+# was placed at (99.5, 101.8) um, 92 um north of the tile's rst_in pin, and
+# the INVx1 drove the whole M3 wire with 339 ps of slew at SS. Its other pins
+# are a clock, the core reset and scan, so the register and the cells
+# between it and the pin are held at the region's east edge, level with the
+# pin, like the port buffers.
+set reset_pin [[$block findInst u_tile0] findITerm rst_in]
+set reset_cells {}
+set net [$reset_pin getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    stage_fail "place: nothing drives u_tile0/rst_in"
+  }
+  lappend reset_cells $driver
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} break
+  if {![regexp {^(INV|BUF)} $master] || [llength $reset_cells] > 4} {
+    stage_fail "place: u_tile0/rst_in is not driven by a register through buffers ($master)"
+  }
+  set net [[$driver findITerm A] getNet]
+}
+set pin_box [$reset_pin getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set reset_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && [$box xMin] < $tile_low_x && [$box xMax] > $tile_low_x - 20 * $site_width} {
+    set reset_row $row
+  }
+}
+if {$reset_row eq ""} {
+  stage_fail "place: no row west of tile 0 level with its rst_in pin"
+}
+set x [expr {min([[$reset_row getBBox] xMax], $tile_low_x) - 4 * $site_width}]
+foreach inst $reset_cells {
+  set x [expr {$x - [[$inst getMaster] getWidth]}]
+  set x [expr {[[$reset_row getBBox] xMin] + ($x - [[$reset_row getBBox] xMin]) / $site_width * $site_width}]
+  $inst setOrient [$reset_row getOrient]
+  $inst setLocation $x [[$reset_row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "place: [llength $reset_cells] cells of tile 0's reset held beside its pin"
+
 # top region
 # The rest of the top's logic (head, arbiter, memory wrappers, resets and the
 # buffers of the west ports) belongs west of the first tile. Spread over the
@@ -141,7 +193,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legal placement
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal: $message"
 }

@@ -40,8 +40,19 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco.before.e
 puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF, %d slew violations" {*}$before]
 
 # repair
+# A level that holds hardened blocks is routed again whole after the repair
+# (below), so it skips the incremental global route: on the top, with 3,256
+# hold buffers, that route ran on one thread for over 45 minutes.
+set blocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] eq "fei_tile"} {
+    incr blocks
+  }
+}
 set snapshot [instance_snapshot]
-global_route -start_incremental
+if {!$blocks} {
+  global_route -start_incremental
+}
 # a level's own clock balance on the extracted parasitics
 set clock_balance [file dirname [info script]]/../$level/eco_clock.tcl
 if {[file exists $clock_balance]} {
@@ -60,7 +71,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   puts "eco: hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal after the repair: $message"
 }
@@ -77,7 +87,7 @@ set changed_nets [destroy_changed_wires $snapshot]
 # and the incremental route of their nets stopped on congestion (GRT-0232);
 # the level is then routed again whole, as below.
 set whole_route 0
-if {[catch {global_route -end_incremental} message]} {
+if {!$blocks && [catch {global_route -end_incremental} message]} {
   puts "eco: the incremental global route stopped ($message), so every net is routed again"
   set whole_route 1
 }
@@ -88,12 +98,6 @@ puts "eco: $changed_nets nets rerouted"
 # incremental global route and with those of a whole one alike. A level
 # that holds hardened blocks is therefore routed again whole: every signal
 # wire is taken off and the nets get fresh guides from a whole global route.
-set blocks 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] eq "fei_tile"} {
-    incr blocks
-  }
-}
 if {$blocks || $whole_route} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {

@@ -15,7 +15,27 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-proc buffer_far_clock_pins {max_distance group_distance buffer_cell} {
+# a macro whose columns lie between two points, level with one of them
+proc macro_between {a b boxes} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    set low [expr {min([lindex $a 0], [lindex $b 0])}]
+    set high [expr {max([lindex $a 0], [lindex $b 0])}]
+    if {$left < $low || $right > $high} continue
+    foreach point [list $a $b] {
+      if {[lindex $point 1] >= $bottom && [lindex $point 1] <= $top} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# With blockers, a list of macro boxes in um, a pin that has a macro between
+# it and its driver also counts as far. A leaf of the head's packet tree in
+# the second memory gap reached mem_wdata[49]_reg in the first, 22 um away
+# but across the u_ram3 column, with 68.9 ps of slew at TT.
+proc buffer_far_clock_pins {max_distance group_distance buffer_cell {blockers {}}} {
   set far_nets {}
   foreach net [[ord::get_db_block] getNets] {
     set driver ""
@@ -34,7 +54,7 @@ proc buffer_far_clock_pins {max_distance group_distance buffer_cell} {
     set far {}
     foreach inst $sinks {
       set where [inst_centre $inst]
-      if {[distance $origin $where] > $max_distance} {
+      if {[distance $origin $where] > $max_distance || [macro_between $origin $where $blockers]} {
         lappend far [list $inst $where [distance $origin $where]]
       }
     }

@@ -81,7 +81,6 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40 -verbose
 global_route -start_incremental
 detailed_placement
-optimize_mirroring
 set overflow [route_globally -end_incremental -congestion_report_file $reports/route.congestion.rpt]
 if {[catch {check_placement -verbose} message]} {
   stage_fail "placement is not legal after repair: $message"
