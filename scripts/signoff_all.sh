@@ -34,13 +34,16 @@ step tile_signoff signoff run signoff/fei_tile.toml -j "$side_jobs" --out build/
 side=$!
 step top_flow make top-final NUM_THREADS="$threads"
 wait "$side"
-# the simulations and flat timing read only the final databases, so they
-# run beside the top's sign-off; the measurements read both sign-off reports
+# the simulations, flat timing, views and pin orders read only the final
+# databases, so they run beside the top's sign-off; the measurements read
+# both sign-off reports
 step top_signoff signoff run signoff/fei_top.toml -j "$threads" --out build/signoff/fei_top &
 side=$!
 step reset_sim make reset-sim
 step scan_sim make scan-sim
 step flat_timing make flat-timing
+step views make views
+step pin_order_check make pin-order-check
 wait "$side"
 step measure make measure
 
