@@ -10,7 +10,7 @@ MEASURE_TOP_REPORT ?= $(BUILD)/signoff/fei_top/report.json
 MEASURE_BUILD ?= $(BUILD)/measure
 MEASURE_REPORTS ?= $(BUILD)/signoff/measure
 MEASURE_OPENROAD = $(OPENROAD) -exit -no_splash -threads 1
-MEASURES := measure-slvt measure-utilization measure-channels measure-gating measure-sched measure-power measure-ir
+MEASURES := measure-slvt measure-utilization measure-channels measure-gating measure-sched measure-power measure-power-split measure-ir
 
 # the worst exit code of a list of commands, so that a level that cannot be
 # measured is not hidden by one that misses
@@ -52,6 +52,11 @@ MEASURE_POWER_RUN ?= --run
 measure-power:
 	@python3 scripts/measure/power_ratios.py $(MEASURE_POWER_RUN) --cores 1 --reports $(MEASURE_REPORTS) \
 	  --top-database $(MEASURE_TOP_DB)
+
+# reads the last power runs and the schedule monitor's logs, and runs nothing
+.PHONY: measure-power-split
+measure-power-split:
+	@python3 scripts/measure/power_split.py --reports $(MEASURE_REPORTS) --sched-logs $(MEASURE_BUILD)/sched
 
 measure-ir:
 	@python3 scripts/measure/ir_sum.py $(MEASURE_TILE_REPORT) $(MEASURE_TOP_REPORT)

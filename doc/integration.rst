@@ -1,0 +1,490 @@
+Monreale-FEI integration notes
+==============================
+
+Monreale-FEI is delivered as one hard block, ``fei_top``, a strip of
+851.04 x 223.56 um that holds eight hardened copies of ``fei_tile``, eight
+schedule memories and the top's own logic. It is placed between the traffic
+generator array, which faces its south edge, and the PCS array, which faces its
+north edge. The host's register ring, the resets and the test ports enter at
+the west end. This chapter gives what the chip needs to place, clock, supply
+and connect the block.
+
+The figures come from the fourth build of ``make signoff`` from a clean
+checkout (commit ``02288c5``, run record *make signoff from a clean checkout,
+and the views fix*, section Fourth attempt) unless a section names another
+source. They will be replaced by those of the release build.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die of ``fei_top``
+     - 851.04 x 223.56 um, core from (0.432, 0.540) to (850.608, 223.020) um
+   * - ``fei_tile`` outline
+     - 83.808 x 209.52 um, each tile placed R0 from y = 7.020 to 216.540 um
+   * - tile k
+     - x = 103.248 + 94.176 k um, a pitch of 94.176 um with 10.368 um channels
+   * - top region
+     - x = 0 to 103.248 um, with the memories in three columns at x = 0.864,
+       34.864 and 68.864 um, mirrored (MY) so that their pins face east
+   * - port buffer bands
+     - 22 rows (5.94 um) along the south and the north edge
+   * - east margin
+     - 4.752 um from tile 7 to the east edge, which carries no pins
+
+The block must stand with its south edge against the generator array and its
+north edge against the PCS array, unmirrored, because every data pin lies
+directly below or above the matching tile pin and the tiles are in port order
+from west to east.
+
+Ports by edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Faces
+     - Ports
+     - Pin shapes in the fourth build
+     - Layers
+   * - south
+     - generator array
+     - ``gen{k}_data``, ``gen{k}_valid``, ``gen{k}_ready``, tile k's
+       ``scan_in`` bits, ``core_clk``
+     - 4,433
+     - M3 and M5 alternating, ``core_clk`` on M5
+   * - north
+     - PCS array
+     - ``pcs{k}_data``, ``pcs{k}_valid``, tile k's ``scan_out`` bits
+     - 4,424
+     - M3 and M5 alternating
+   * - west
+     - host and test
+     - ring ports, ``core_rst_n``, ``ring_rst_n``, ``ring_clk``,
+       ``scan_en``, ``test_mode``, the top's own ``scan_in`` and ``scan_out``
+       bits
+     - 42
+     - M4
+   * - east
+     - none
+     - none
+     - 0
+     -
+   * - inside the die
+     - bumps
+     - ``VDD`` and ``VSS``
+     - 86 and 84
+     - M9
+
+The fourth build had 24 scan chains a tile. The current RTL has 25, which adds
+one ``scan_in`` pin to the south edge and one ``scan_out`` pin to the north
+edge for each tile.
+
+Each port's data bits lie in bit order with block 0 at the west end, over
+about 78.5 um from x = 104.301 + 94.176 k um, followed by its valid, its ready
+and the tile's scan bits. The bits alternate between M3 (0.018 um wide) and M5
+(0.024 um wide), about 0.147 um apart along the edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Functional mode
+     - Shift mode
+     - Serves
+   * - ``core_clk``
+     - south edge at x = 474.780 um on M5, in the channel between tiles 3
+       and 4
+     - 1.0 GHz
+     - 100 MHz
+     - the tiles, the memories, the arbiter and the core side of the head
+   * - ``ring_clk``
+     - west edge at y = 2.424 um on M4
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+     - the ring side of the head only
+
+The insertion delays below were read for this chapter in an OpenSTA session on
+the final databases of both levels, with their extracted parasitics, one
+corner a session, and the functional constraints of commit ``02288c5``
+(``BUFx4_ASAP7_75t_R`` driving each clock port). Each figure is the rising
+clock edge at a pin, midway between its early and late arrival under the 5%
+derates. At SS and FF the tile's figures equal those of its final stage's
+report.
+
+.. list-table:: Insertion delay from the clock port (ps)
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` to the top's 607 registers
+     - 708.6 to 927.5, mean 751.9
+     - 523.9 to 672.2, mean 555.3
+     - 417.6 to 528.1, mean 443.1
+   * - ``core_clk`` to the eight tile clock pins
+     - 262.5 to 288.4
+     - 202.2 to 225.7
+     - 168.0 to 189.8
+   * - tile clock pin to the tile's 9,105 registers
+     - 430.6 to 537.6, mean 480.8
+     - 314.5 to 395.1, mean 352.1
+     - 248.0 to 315.9, mean 280.8
+   * - ``core_clk`` to the tiles' registers, mean
+     - 754.6
+     - 564.6
+     - 458.3
+   * - ``core_clk`` to the eight memory clock pins
+     - 770.1 to 803.1
+     - 578.5 to 600.0
+     - 466.2 to 483.3
+   * - ``ring_clk`` to the head's 326 registers
+     - 176.7 to 201.3, mean 192.7
+     - 127.4 to 145.8, mean 139.9
+     - 100.6 to 115.5, mean 110.9
+
+The late end of the top's ``core_clk`` registers includes the head's
+scratch registers behind the clock gate ``u_head.scratch_gate``, listed under
+open items. The
+Liberty views are written with propagated clocks, so their arcs count from
+the clock ports and already hold these delays.
+
+Port budgets
+------------
+
+The budgets are those of the current functional and shift constraints.
+Every budget counts from the mean clock arrival at the top's own registers of
+its clock, which is the mean in the table above. Inputs are taken as driven
+by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 4 fF, with 5% derates on
+cells and wires (10% on the memory's cells).
+
+.. list-table:: Functional mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``gen{k}_data``, ``gen{k}_valid``
+     - ``core_clk``
+     - 450, 0
+     -
+   * - ``gen{k}_ready``, ``pcs{k}_data``, ``pcs{k}_valid``
+     - ``core_clk``
+     -
+     - 400, 0
+   * - ``ring_in_data``, ``ring_in_sop``, ``ring_in_valid``
+     - ``ring_clk``
+     - 5,000, 0
+     -
+   * - ``ring_in_ready``, ``ring_out_data``, ``ring_out_sop``,
+       ``ring_out_valid``
+     - ``ring_clk``
+     -
+     - 5,000, 0
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` bits of the
+       ``core_clk`` chains
+     - ``core_clk``
+     - 450, 0
+     -
+   * - ``scan_out`` bits of the ``core_clk`` chains
+     - ``core_clk``
+     -
+     - 400, 0
+   * - ``ring_rst_n``, ``scan_in[205]`` to ``scan_in[207]``
+     - ``ring_clk``
+     - 450, 0
+     -
+   * - ``scan_out[205]`` to ``scan_out[207]``
+     - ``ring_clk``
+     -
+     - 400, 0
+
+Each reset pin also reaches the other domain's reset synchronizer within
+2,000 ps of the port in the functional mode (8,000 ps in shift). In the shift
+mode every port has 5,000 ps each way on its 10 ns clock.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Assertion
+     - Release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - asynchronous, active low
+     - through a two-register synchronizer, then along a chain with one
+       register in each tile, so tile k leaves reset k+1 cycles after the head
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - asynchronous, active low
+     - through a two-register synchronizer
+
+At power-up both resets must be asserted while both clocks run. They may be
+released in either order, and either may later be asserted alone, with the
+outcome given in the interface document (Monreale-FEI interface, Requests
+that meet). Each domain also synchronizes the other domain's reset pin, and
+the ring queues and ``ring_in_ready`` stay held until both domains are out of
+reset. After either reset the head sends nothing into the ring and drops every
+returning byte for 31 core cycles. The chip should wait for ``gen{k}_ready``
+and ``ring_in_ready`` rather than count cycles. The testbench holds both
+resets for 40 core cycles and releases the ring reset about 3 core cycles
+before the core reset.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - ``ring_clk``
+   * - functional
+     - 0
+     - 0
+     - 1.0 GHz
+     - 100 MHz
+   * - scan shift
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+``scan_en`` selects the scan input of every flop and is also the test enable
+of every clock gate, so every gate is open while it is 1. ``test_mode``
+bypasses both reset synchronizers, so that the reset pins reach the flops
+directly. Only these two modes are constrained and signed off. A capture
+cycle (``scan_en`` at 0 with ``test_mode`` at 1) is timed by neither, and
+the top's Liberty is written in the functional mode alone.
+
+Scan chains
+-----------
+
+Scan is full and muxed-D, each chain inside one clock domain, so no lock-up
+latch is needed. The synchronizer flops are not scanned. Every chain must
+hold 400 flops or fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (current RTL)
+     - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Lengths measured
+   * - 25 in tile k
+     - 25k to 25k+24
+     - ``core_clk``
+     - none yet at 25 chains. The fourth build had 24 chains a tile (bits
+       24k to 24k+23) of 379 or 380 flops, 9,105 flops in all
+   * - 5 of the top
+     - 200 to 204
+     - ``core_clk``
+     - 116 or 117 flops, 583 in all (bits 192 to 196 in the fourth build)
+   * - 3 of the top
+     - 205 to 207
+     - ``ring_clk``
+     - 100 or 101 flops, 301 in all (bits 197 to 199 in the fourth build)
+
+The current RTL declares 208 ``scan_in`` and 208 ``scan_out`` bits. The
+fourth build had 200 of each, and its scan shift simulation passed through
+all 200 chains.
+
+Supply
+------
+
+``VDD`` and ``VSS`` enter from a bump array of 17 x 5 bumps at 50 um pitch,
+the first at (25.520, 11.780) um, with the nets in a checkerboard (43 VDD and
+42 VSS bumps). The block's supply pins are the M9 shapes under the bumps, two
+1.6 um straps of the bump's own net under each bump (86 shapes of VDD and 84
+of VSS), listed in the pin order's area file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Use
+   * - M9
+     - top
+     - two VDD and two VSS straps of 1.6 um under each bump column, which
+       carry the supply pins
+   * - M8
+     - top
+     - mesh of 1.6 um straps at a pitch of 10.8 um
+   * - M7
+     - top
+     - 0.544 um straps at a pitch of 5.4 um over the whole strip, joined to
+       the tiles' M6 pins
+   * - M6
+     - tile
+     - 0.288 um straps at a pitch of 4.32 um, the tile's supply pins (144
+       shapes a net)
+   * - M5
+     - tile and top
+     - 0.12 um strap pairs between the data pins, at 4.32 um in the tiles
+   * - M1 and M2
+     - tile and top
+     - rails
+
+The limit of 3% static drop at 1.25 times full-load power is shared as 0.4%
+for the tile and 2.0% for the top at full load, since the drops add. Both are
+measured with ideal supplies at the bump pins, so any drop in the bumps and
+the package comes on top and is the chip's. The measured drops are given in
+the power analysis (Monreale-FEI power analysis, IR drop).
+
+Routing layers and blockages
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Clock routing
+     - Pins
+   * - ``fei_tile``
+     - M2 to M6
+     - M4 to M6
+     - M3 and M5 on the south and north edges, M4 on the west and east edges,
+       supply on M6
+   * - ``fei_top``
+     - M2 to M7
+     - M4 to M7
+     - M3 and M5 on the south and north edges, M4 on the west edge,
+       ``core_clk`` on M5, supply on M9
+
+M8 and M9 carry only supply. Both abstracts are written with every layer that
+the block uses obstructed over its whole outline, so the top's LEF blocks M1
+to M9 over the strip apart from its pins, and the chip can route nothing
+across the block. Within the top, each memory has a halo of 2 um on both sides
+and two rows above and below, and two rows of halo separate the tiles from
+the port buffer bands.
+
+Views
+-----
+
+``make views`` writes the views of both levels from their final databases
+into ``$(BUILD)/views`` (``VIEWS_DIR``), one OpenROAD session a level and
+corner, with each session's log and time under ``logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``fei_tile``
+     - ``fei_top``
+   * - layout
+     - ``fei_tile.gds``
+     - ``fei_top.gds``, without the memory's layout
+   * - abstract
+     - ``fei_tile.lef``
+     - ``fei_top.lef``
+   * - timing models
+     - ``fei_tile_ss.lib``, ``fei_tile_tt.lib``, ``fei_tile_ff.lib``
+     - ``fei_top_ss.lib``, ``fei_top_tt.lib``, ``fei_top_ff.lib``
+   * - netlist
+     - ``fei_tile.v``
+     - ``fei_top.v``
+   * - parasitics
+     - ``fei_tile.spef``
+     - ``fei_top.spef``
+   * - constraints
+     - ``fei_tile.func.sdc``, ``fei_tile.shift.sdc``
+     - ``fei_top.func.sdc``, ``fei_top.shift.sdc``, ``fei_top.model.sdc``
+
+``make views`` also writes ``notes.txt`` beside them, which the chip team
+should read with the views. It says that the netlist leaves out tap and filler
+cells, that one SPEF a level serves every corner because the kit's extraction
+has a single model, that the chip must merge the memory's layout because the
+kit has the memory as an abstract only, that the memory has a typical view
+only and the top's SS and FF models time it with its TT tables, that the top's
+Liberty is written in the functional mode from ``fei_top.model.sdc`` (the
+functional SDC without ``set_driving_cell``), and that both levels' SDCs call
+``at_mean_arrival`` from the sign-off command's SDC library, so they must be
+read with the netlist and not with the models.
+
+Pin order
+---------
+
+``handoff/pins`` holds the top's pin order, one CSV file an edge
+(``fei_top.south.csv``, ``fei_top.north.csv``, ``fei_top.west.csv``,
+``fei_top.east.csv``) and one for the pins inside the die
+(``fei_top.area.csv``). Each file begins with a line that names the script
+that generated it. The edge files give each pin shape's name, direction, layer,
+centre along the edge and width in um, west to east on the south and north
+edges and south to north on the west and east edges. The area file gives the
+centre, width and height of each supply pin shape.
+
+The generator array places a pin for each ``gen{k}`` port of
+``fei_top.south.csv`` on its north edge at the same centre and on the same
+layer (outputs for data and valid, an input for ready). The PCS array does the
+same on its south edge with ``fei_top.north.csv``. The host's ring, the
+resets, ``ring_clk`` and the test ports follow ``fei_top.west.csv``. The
+tiles' ``scan_in`` bits on the south edge and ``scan_out`` bits on the north
+edge sit among the data pins, so the chip's scan connections to them must
+pass the neighbouring arrays.
+
+``make pin-order`` writes the files again from the top's final database into
+``$(BUILD)/handoff/pins``, and ``make pin-order-check`` fails on any
+difference from ``handoff/pins``. The committed files come from the fourth
+build, whose 200 scan ports differ from the 208 of the current RTL, so the
+release build will fail that check until the files are written again and sent
+to both neighbours.
+
+Open items
+----------
+
+The block is not signed off. These items were open when this chapter was
+written, each listed with its figure in the project's list of open sign-off
+items, on the fourth build:
+
+* The tile misses setup by 18.9 ps at SS on 13 paths from the generator
+  inputs, whose window the tile's register skew narrows.
+* The tile's scan enable reaches four clock gates with up to 0.336 ns of slew,
+  against 0.32 ns.
+* The tile's reset output register is clocked 50.1 ps before the mean of the
+  tile's port registers at SS, against 50 ps.
+* The top misses setup by 34.8 ps at SS on 1,139 endpoints, most of them
+  generator inputs into the tiles, where the hold buffers of its ECO took the
+  setup slack.
+* The top misses hold by up to 33.2 ps at SS on scan shift paths into the
+  head's scratch registers, which their clock gate (an ICGx1 driving a long
+  wire) clocks late.
+* Six pins of the top, at the scratch registers' clock root buffer and on the
+  reset line into tile 0, exceed the 0.32 ns slew limit (up to 0.340 ns).
+* Flat timing across both levels misses setup by 40.3 ps at SS (all from the
+  top into the tiles) and hold by 21.0 ps at FF (the same scan shift paths).
+* The top's port registers are 134.0 ps apart at SS against 50 ps, set by the
+  late scratch registers.
+* Four clock pins of the top see 68.9 ps of clock slew at TT, against 60 ps.
+* The top's VSS drop is 2.286% against its share of 2.0%, at the ECO's hold
+  buffers in the south band.
+* The two levels' drops add to 3.180% at 1.25 times full load, against 3%.
+
+Beyond those, the hand-off itself has these gaps:
+
+* The current RTL (an input register stage in the tile, 25 chains a tile, 208
+  scan ports) has not been built, so no view, pin order, insertion delay or
+  scan length in this chapter comes from it.
+* The committed pin order must be written again from the release build.
+* The top's GDS holds no memory layout, which the chip must merge.
+* The memory's timing and power rest on its typical-only abstract model, so
+  the top's SS and FF models and its IR figures are estimates.
+* The shift mode has no Liberty view, and no capture mode is constrained.
