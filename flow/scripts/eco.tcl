@@ -51,6 +51,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set snapshot [instance_snapshot]
 if {!$blocks} {
+  # The database keeps the route stage's layer adjustment, and on a routed
+  # level the router already takes the tracks of every standing wire off its
+  # capacity, so nothing more is held back. With 25% held back on top, the
+  # tile's incremental route stopped on congestion (GRT-0232) under the
+  # generator pins, where the hold repair puts most of its buffers.
+  set_global_routing_layer_adjustment $signal_layers 0
   global_route -start_incremental
 }
 # a level's own clock balance on the extracted parasitics
@@ -78,14 +84,12 @@ global_connect
 
 # reroute what moved
 # The incremental global route only knows the nets that repair touched, so
-# the wires of every net on a new, moved or resized cell are taken off first
-# and the detailed router routes them again.
+# the wires of every net on a new, moved or resized cell are taken off first.
 set changed_nets [destroy_changed_wires $snapshot]
 # The incremental global route reroutes only those nets, around the wires
-# that stand. On the tile, once the flow read the SDC again on extracted
-# parasitics, the ECO's hold repair put 485 buffers at the generator inputs
-# and the incremental route of their nets stopped on congestion (GRT-0232);
-# the level is then routed again whole, as below.
+# that stand, but once it has rerouted any net it takes the wires off every
+# net, so the detailed router then routes the whole level on the old guides
+# and the new ones. If it stops, the level is routed again whole, as below.
 set whole_route 0
 if {!$blocks && [catch {global_route -end_incremental} message]} {
   puts "eco: the incremental global route stopped ($message), so every net is routed again"
