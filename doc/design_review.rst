@@ -279,3 +279,101 @@ simulation cover the resets.
        taken from the synthesized netlist.
      - scan stitch stage of the tile, and the CI check of the placed tile
        against the scan targets
+
+Ring read select
+----------------
+
+The fetch arbiter selects the ring's read data from the eight memory outputs
+with a one-hot register (``ring_read_select``) that is loaded from
+``ring_port``, bits 43:41 of the head's packet register, in every cycle. The
+select had been decoded from ``ring_port`` in the cycle that used it, and that
+decode led the top's worst setup path (-34.8 ps at SS, ``mem_port[0]_reg`` to
+``mem_wdata[63]_reg``). The change was reviewed by working the cases below
+through the RTL of the arbiter and the head, and by running the bench's ring,
+schedule and resets runs with a monitor outside the bench that compared the
+register with the decode of ``ring_port`` in every FILL cycle.
+
+The head reads ``ring_rdata`` only in FILL, and it enters FILL only from an
+EXECUTE cycle in which its read was granted. In EXECUTE the packet register
+changes bit 55, and bits 31:0 only for a request that does not access a
+memory, so bits 43:41 are the same in the grant cycle and in FILL, and the
+register in FILL holds the decode of the memory that was enabled in the cycle
+before. The claim holds in every case worked:
+
+* A fetch of the same memory in the EXECUTE cycle holds ``ring_grant`` low.
+  The head stays in EXECUTE, the register reloads the same value, and FILL
+  follows the cycle of the grant. A fetch of that memory in the FILL cycle
+  changes the memory's output only at the end of FILL.
+* Two ring reads of different memories are at least 19 cycles apart, since the
+  next request is collected one byte a cycle after the last response has left.
+  A write goes from EXECUTE to SEND without FILL, so a read after a write sees
+  nothing of it in the select.
+* After either reset the head is in COLLECT and needs eight bytes from the
+  inbound queue before its next EXECUTE, so the register is reloaded at least
+  nine times before the first FILL and needs no reset of its own. A reset that
+  takes the head out of EXECUTE or FILL drops the packet with its data. The
+  four-state reset simulation passes with the register left without a reset
+  value.
+* In scan shift the register shifts with the head's state and packet
+  registers, and functional operation starts again with a reset.
+
+The monitor saw 94 FILL cycles with no mismatch: 45 in the ring run (all eight
+memories, 26 of them reading another memory than the read before and 18 coming
+after a write), and 48 in the schedule run, of which 6 had waited for a fetch of
+the same memory and 6 met a fetch of it in the FILL cycle. None of these reads
+comes within 40 cycles of a core reset.
+
+The eight flops are clocked in every cycle, outside any gate. The top's own
+flops at synthesis are counted below. Before the change, synthesis kept six
+flops of ``last_slot[2:1]`` in the arbiter, which are constant at two rules and
+sit behind gates, and it removes them now, so the share is also given without
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Flops behind gates
+     - Share
+   * - before the change
+     - 810 of 933
+     - 86.8%
+   * - before the change, without the six constant flops
+     - 804 of 927
+     - 86.7%
+   * - with the change
+     - 804 of 935
+     - 86.0%
+   * - with the select gated by ``rst | ring_req``
+     - 812 of 935
+     - 86.8%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The bench read memories 0, 3, 5 and 7 through the ring and never 1, 2,
+       4 or 6. A copy of the RTL with bit 1 of ``ring_read_select`` stuck at 0
+       passed the ring run.
+     - minor
+     - The ring run writes one index in all eight memories and reads it back
+       so that every read takes another memory than the one before, and then
+       reads each memory right behind a write of the next. The same copy
+       fails it with three reads of memory 1 returning 0.
+     - bench ``+test=ring``
+   * - R17
+     - The select register is clocked in every cycle, which takes the top's
+       share of gated flops from 86.7% to 86.0% against the target of 85%.
+     - minor
+     - Not made, since the target is met with 9 flops to spare. A gate enabled
+       by ``rst | ring_req`` keeps the select through FILL, because the head
+       holds its request in every EXECUTE cycle up to the grant, and gives
+       86.8%.
+     - flop counts of ``make top-synth``, ``make check-gating`` on the placed
+       top

@@ -1748,6 +1748,19 @@ module fei_tb;
       rd(0, addr + 1);
     end
 
+    // one index in every memory, read so that each read takes another memory than the one before
+    for (int p = 0; p < PORTS; p++) sched(p, 210, {32'hC0DE_0000 | 32'(p << 8) | 32'(p), 32'h5A00_0000 | 32'(p << 16) | 32'(~p & 7)});
+    for (int p = 0; p < PORTS; p++) begin
+      rd(0, 'h1000 + 512*p + 2*210 + 1);
+      rd(0, 'h1000 + 512*((p + 5) % PORTS) + 2*210);
+    end
+
+    // a read of one memory right behind a write of the next
+    for (int p = 0; p < PORTS; p++) begin
+      sched((p + 1) % PORTS, 211, {32'(p + 1), 32'hFFFF_0000 >> p});
+      rd(0, 'h1000 + 512*p + 2*210 + p % 2);
+    end
+
     // op bits, absent nodes, broken packets
     void'(request(0, 0, 'h0000, '0, 8'hA4));
     void'(request(1, 0, 'h0001, 32'h55AA_55AA, 8'h5A));
