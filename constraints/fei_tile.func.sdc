@@ -24,11 +24,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # generator
-# the inputs are registered at the pins, and the top keeps 250 ps of the
-# window for its port buffers and its clock balance against the tiles
+# The inputs are registered at the pins. The top keeps 250 ps of the window
+# for its port buffers and its clock balance against the tiles, and gives at
+# least 40 ps back for hold: the tiles' registers lead its own by 25 ps and
+# its port buffer adds 15 ps.
 set gen_inputs [get_ports {gen_data[*] gen_valid}]
 set_input_delay {*}$outside -max 700 $gen_inputs
-set_input_delay {*}$outside -min 0 $gen_inputs
+set_input_delay {*}$outside -min 40 $gen_inputs
 
 # pcs and ready
 set pcs_outputs [get_ports {pcs_data[*] pcs_valid gen_ready}]

@@ -469,8 +469,12 @@ buffer, the wire to the input register in the south band and its setup time,
 under 100 ps at SS. The tile's input budget of 700 ps leaves it 270 ps of the
 cycle after the 30 ps of uncertainty, and it leaves the top 250 ps beyond its
 own 450 ps for the port buffer, the wire to the tile pin and the balance of the
-tiles' clock against the top's registers. The minimum input delay stays 0, so
-the tile must clock its input registers no later than its mean arrival. Every
+tiles' clock against the top's registers. A pin that drives a flop has almost
+no delay of its own for hold, and the 5% derates on an insertion of about
+300 ps at FF cost a port path about 30 ps, so the top gives the tile a minimum
+input delay of 40 ps: it clocks the tiles' registers at least 25 ps before its
+own mean, and its port buffer adds at least 15 ps at FF. The tile then meets
+hold with its input registers from 5 ps before its mean. Every
 output between tiles leaves a
 register, so the driving tile keeps 300 ps for its clock-to-output and output
 buffer, the receiving tile's input logic gets 650 ps, and 50 ps is left for the

@@ -42,7 +42,7 @@ to_ns = "power_to_ns"
 [[timing.port]]
 name = ["gen_data*", "gen_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.04, 0.7]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]

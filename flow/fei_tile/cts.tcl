@@ -178,14 +178,17 @@ estimate_parasitics -placement
 
 # port register windows
 # Sign-off holds every register on a port path to within 50 ps of the mean
-# arrival at every corner. The generator inputs have a minimum input delay of
-# 0 and run from the pin straight into a flop, so an input register must be
-# clocked before the mean: input registers are kept 10 to 40 ps early, output
-# registers within 25 ps of the mean, and a register on both kinds of path
-# 10 to 25 ps early. A register late of its window sits behind a chain of the
-# balancing's delay buffers, and buffers are taken from the upstream end of
-# that chain, about 19 ps each at SS; one early of it gets buffers of its own
-# in front of its clock pin, about 12 ps each. The worse of SS and FF decides.
+# arrival at every corner, and the port budgets count from that mean with
+# 5% derates on the whole insertion, which cost a port path about 30 ps of
+# hold at FF. An input register with 40 ps of minimum input delay and a pin
+# buffer ahead of it meets hold from 5 ps before the mean, and an output
+# register with a minimum output delay of 0 from 2 ps after it. Input
+# registers are therefore kept 5 to 45 ps early, output registers 2 to 25 ps
+# late, and a register on both kinds of path within 20 ps early and 10 ps
+# late. A register late of its window sits behind a chain of the balancing's
+# delay buffers, and buffers are taken from the upstream end of that chain,
+# about 19 ps each at SS; one early of it gets buffers of its own in front of
+# its clock pin, about 12 ps each. The worse of SS and FF decides.
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -255,14 +258,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # window of each port register: {earliest latest} in ps against the mean
 set windows {}
 foreach inst [dict values [registers_before $output_nets]] {
-  dict set windows "[string map {\\ {}} [$inst getName]]/CLK" [list $inst -25.0 25.0]
+  dict set windows "[string map {\\ {}} [$inst getName]]/CLK" [list $inst 2.0 25.0]
 }
 foreach inst [dict values [registers_after $input_nets]] {
   set pin "[string map {\\ {}} [$inst getName]]/CLK"
   if {[dict exists $windows $pin]} {
-    dict set windows $pin [list $inst -25.0 -10.0]
+    dict set windows $pin [list $inst -20.0 10.0]
   } else {
-    dict set windows $pin [list $inst -40.0 -10.0]
+    dict set windows $pin [list $inst -45.0 -5.0]
   }
 }
 

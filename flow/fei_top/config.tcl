@@ -39,15 +39,16 @@ set bare_row_tap_step 20.0
 set scan_chain_clocks {core_clk 5 ring_clk 3}
 
 # clock tree: the tiles' registers lead the top's mean arrival by this much
-# at SS (ps), on the placement estimates of the tree stage
-# The tiles register the generator inputs at their pins and clock those
-# registers 10 to 40 ps before their own mean, so the inputs' setup into the
-# tiles keeps about 300 ps and no longer sets the balance. What is left is
-# hold on both sides at FF: into the tiles from the generator ports, whose
-# budget counts from the top's mean, and out of the tiles' output registers
-# to the PCS ports, which have about 45 ps of clock-to-output and buffer
-# delay against a hold budget of 10 ps. A lead of 10 ps splits the two.
-set tile_lead 10
+# at FF (ps), on the placement estimates of the tree stage
+# The tiles register the generator inputs at their pins, so the inputs' setup
+# into the tiles keeps about 300 ps and no longer sets the balance. What is
+# left is hold at FF on both sides: into the tiles' input registers and out
+# of the tiles' output registers to the PCS ports, both counted from the
+# top's mean. On the tree stage's estimates at a lag of 4.8 ps, the inputs
+# missed hold by 37.6 to 58.0 ps and the PCS outputs kept 86.8 ps, so a lead
+# of 55 ps leaves both sides positive; the ECO stage takes the balance again
+# from the extracted slacks.
+set tile_lead 55
 
 # pins
 set west_pin_layer M4

@@ -488,15 +488,17 @@ puts [format "clock tree: %d repeaters of the tree builder replaced by %d trunk 
 
 # balance
 # A chain of buffers beside the register tree's root delays it until its mean
-# arrival at SS comes tile_lead after the tiles' registers. The generator's
+# arrival at FF comes tile_lead after the tiles' registers. The generator's
 # inputs count their zero hold budget from that mean, so tiles clocked at the
 # mean or later took a hold buffer on each of the 4,232 data bits (4,454 hold
-# buffers at a gap of +9 ps), while those paths keep 150 ps of setup slack. A
-# negative gap would delay the tile tree instead, at the clock pin.
+# buffers at a gap of +9 ps). The balance is taken at FF, where the hold it
+# sets is checked: the chain's buffers and the tiles' tree scale differently
+# between the corners, and a lead of 21.7 ps at SS was a lag of 4.8 ps at FF.
+# A negative gap would delay the tile tree instead, at the clock pin.
 set chain_cell [$db findMaster [cell_name BUFx2 L]]
 set chain_buffers 0
-set gap [latency_gap ss]
-puts [format "clock tree: tile registers %.1f ps after the top's at SS before balancing" $gap]
+set gap [latency_gap ff]
+puts [format "clock tree: tile registers %.1f ps after the top's at FF before balancing" $gap]
 set delayed [expr {$gap > -$tile_lead ? "registers" : "tiles"}]
 if {$delayed eq "registers"} {
   set delayed_loads $root_loads
@@ -519,11 +521,11 @@ while {abs($gap + $tile_lead) > 8 && $chain_buffers < 80} {
   [$buffer findITerm Y] connect $net
   incr chain_buffers
   estimate_parasitics -placement
-  set gap [latency_gap ss]
+  set gap [latency_gap ff]
   if {($delayed eq "registers" && $gap < -$tile_lead - 8) || ($delayed eq "tiles" && $gap > -$tile_lead + 8)} break
 }
-puts [format "clock tree: %d delay buffers before the %s, gap %.1f ps at SS, %.1f ps at FF" \
-  $chain_buffers $delayed $gap [latency_gap ff]]
+puts [format "clock tree: %d delay buffers before the %s, gap %.1f ps at FF, %.1f ps at SS" \
+  $chain_buffers $delayed $gap [latency_gap ss]]
 
 # registers on the ports
 # The port budgets count from the registers' mean, and sign-off holds every
@@ -551,7 +553,8 @@ set port_target [register_mean ss]
 set port_master [$db findMaster [cell_name BUFx4 L]]
 set port_buffers 0
 foreach pin $port_pins {
-  set first [pin_arrival $pin ss]
+  # registers on ring_clk have no core_clk arrival and keep their own tree
+  if {[catch {pin_arrival $pin ss} first]} continue
   if {$first - $port_target <= $port_register_skew} continue
   set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
   set clock_input [$inst findITerm CLK]
@@ -653,7 +656,12 @@ foreach corner $flow_corners {
   }
   puts $file [format "%-40s %s" "memory clock pins at $label (ps)" [format "%.1f to %.1f" [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]]
   set mean [register_mean $corner]
-  set offsets [lmap pin $port_pins {expr {[pin_arrival $pin $corner] - $mean}}]
+  set offsets {}
+  foreach pin $port_pins {
+    if {![catch {pin_arrival $pin $corner} arrival]} {
+      lappend offsets [expr {$arrival - $mean}]
+    }
+  }
   puts $file [format "%-40s %s" "port registers off the mean at $label (ps)" [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]]
 }
 close $file

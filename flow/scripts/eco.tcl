@@ -102,16 +102,20 @@ puts "eco: $changed_nets nets rerouted"
 # incremental global route and with those of a whole one alike. A level
 # that holds hardened blocks is therefore routed again whole: every signal
 # wire is taken off and the nets get fresh guides from a whole global route.
-if {$blocks || $whole_route} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+# After a completed incremental route, the wires it left standing are taken
+# off too and the detailed router routes every net on the guides: on the
+# tile, a port net left half routed (gen_data[118]) stopped the detailed
+# route in its connectivity check.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  puts "eco: $blocks hardened blocks, the wires of all $cleared routed nets taken off"
+}
+puts "eco: $blocks hardened blocks, the wires of all $cleared routed nets taken off"
+if {$blocks || $whole_route} {
   # after a stopped incremental route, the route stage's layer adjustment,
   # under which the level's first detailed route came out clean
   if {$whole_route} {

@@ -85,6 +85,7 @@ Figures in the table come from the fourth attempt of `make signoff` (commit
 | `scripts/` | CI, sign-off driver, simulations, flat timing and measurements |
 | `signoff/` | sign-off configurations, limits and open items |
 | `runs/` | run table and records |
+| `handoff/` | the top's pin order for the generator and PCS arrays, generated |
 
 ## Tools
 
@@ -106,8 +107,8 @@ levels, the tile flow through placement with the floorplan check, and
 
 `make signoff` builds both levels from a clean checkout to GDS (the tile
 first, then its views, then the top), runs `signoff` on each, the reset and
-scan shift simulations, flat timing and the measurements. It takes hours and
-runs outside CI.
+scan shift simulations, flat timing, the hand-off views, the pin order check
+and the measurements. It takes hours and runs outside CI.
 
 Other targets: `make tile-final` and `make top-final` (each level to GDS),
 `make tile-views` (the tile's LEF and Liberty for the top, one corner a
@@ -115,4 +116,8 @@ session), `make check-tile` and `make check-top` (floorplan and scan
 targets), `make reset-sim`, `make scan-sim`, `make flat-timing` and
 `make measure` with its parts (`measure-slvt`, `measure-utilization`,
 `measure-channels`, `measure-gating`, `measure-sched`, `measure-power`,
-`measure-ir`). `BUILD=DIR` moves the build folder.
+`measure-power-split`, `measure-ir`), `make views` (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF and SDCs of both levels, into `build/views`) and
+`make pin-order` and `make pin-order-check` (the top's pin order for the
+neighbouring arrays, compared with `handoff/pins`). `BUILD=DIR` moves the
+build folder.
