@@ -98,7 +98,7 @@ tile-route: tile-cts
 	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 tile-eco: tile-route
-	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_tile/eco_margins.tcl flow/fei_tile/route_options.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,eco,$(TILE)/eco.odb,$(TILE)/route.odb flow/scripts/eco.tcl $(wildcard flow/fei_tile/eco_margins.tcl flow/fei_tile/route_options.tcl flow/fei_tile/eco_clock.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 tile-final: tile-eco

@@ -28,3 +28,7 @@ set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The top drives the generator inputs from the same registers over the same
+# port buffers in both modes, so they keep the functional minimum of 40 ps.
+set_input_delay {*}$outside -min 40 [get_ports {gen_data[*] gen_valid}]

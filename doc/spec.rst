@@ -478,7 +478,10 @@ hold with its input registers from 5 ps before its mean. Every
 output between tiles leaves a
 register, so the driving tile keeps 300 ps for its clock-to-output and output
 buffer, the receiving tile's input logic gets 650 ps, and 50 ps is left for the
-channel wire. In ``shift`` every port has 5 ns each way on the 10 ns clocks.
+channel wire. In ``shift`` every port has 5 ns each way on the 10 ns clocks,
+and the generator inputs keep their minimum input delay of 40 ps, because the
+top drives them from the same registers over the same port buffers in both
+modes.
 
 Power and IR drop
 -----------------

@@ -103,3 +103,17 @@ views:
 	@for level in fei_tile fei_top; do \
 	  echo "views $$level: $$(cd $(VIEWS_DIR)/$$level && ls | tr '\n' ' ')"; \
 	done
+
+# pictures of the routed levels for the README and the run records, drawn
+# from the final GDS, one colour a metal layer
+PICTURE_DIR ?= $(BUILD)/pictures
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURE_DIR)
+	@for level in fei_tile fei_top; do \
+	  if [ ! -f $(BUILD)/$$level/final.gds ]; then echo "pictures: $(BUILD)/$$level/final.gds is missing"; exit 1; fi; \
+	done
+	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/final.gds $(PICTURE_DIR)/fei_tile_route.png 240
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds $(PICTURE_DIR)/fei_top_route.png 900

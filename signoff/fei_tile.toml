@@ -65,6 +65,11 @@ modes = ["func"]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
+name = ["gen_data*", "gen_valid"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
