@@ -91,7 +91,32 @@ foreach line [split $annotation "\n"] {
 }
 puts "flat-timing $corner: [llength $unannotated] unannotated nets"
 
-# constraints, with port budgets from the propagated clock arrival
+# constraints, with port budgets from the propagated clock arrival at the
+# top's own registers, as the top's sign-off takes them with the tiles as
+# macros; the SDC asks for the reference register by this procedure
+proc top_register_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own {}
+  dict for {pin corners} $pins {
+    if {![regexp {^u_tile[0-7]/} [get_full_name $pin]]} {
+      dict set own $pin [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    }
+  }
+  if {![dict size $own]} {
+    stage_fail "flat timing: $clock reaches no register of the top's own"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set best ""
+  dict for {pin time} $own {
+    if {$best eq "" || abs($time - $mean) < $distance} {
+      set best $pin
+      set distance [expr {abs($time - $mean)}]
+    }
+  }
+  puts [format "flat-timing: %s reference %s, %.1f ps from the mean of %d own registers" \
+    $clock [get_full_name $best] $distance [dict size $own]]
+  return [list -clock $clock -reference_pin $best]
+}
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set code [catch {read_sdc $sdc} message]
