@@ -1,20 +1,20 @@
 name,figure,value
-fei_tile,bench_latency_cycles,10
-fei_tile,bench_power_from_ns,6412
+fei_tile,bench_latency_cycles,11
+fei_tile,bench_power_from_ns,6413
 fei_tile,bench_power_to_ns,9326
 fei_tile,bench_throughput_pct,100
-fei_tile,cell_area_um2,8734.83
+fei_tile,cell_area_um2,8966.86
 fei_tile,core_area_um2,16930.5
 fei_tile,die_area_um2,17559.5
 fei_tile,excepted_endpoints,0
 fei_tile,exceptions,2
-fei_tile,hold_slack_ns,0.002214
+fei_tile,hold_slack_ns,0.001724
 fei_tile,period_ns,1
-fei_tile,power_mw,36.259
-fei_tile,setup_slack_ns,-0.018946
-fei_tile,synth_cells,49502
-fei_tile,timed_endpoints,38200
-fei_tile,wire_length_um,409688
+fei_tile,power_mw,37.7771
+fei_tile,setup_slack_ns,0.00792
+fei_tile,synth_cells,50309
+fei_tile,timed_endpoints,40318
+fei_tile,wire_length_um,408635
 fei_top,bench_latency_cycles,10
 fei_top,bench_power_from_ns,6412
 fei_top,bench_power_to_ns,9326

@@ -9,67 +9,56 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![placed strip, tiles grey, head orange, arbiter pink](runs/img/fei_top_place.png)
+![routed strip, commit 2d9e323, one colour a metal layer](runs/img/fei_top_route.png)
 
 ## Status
 
-The RTL is frozen at commit `a8365b2`. From here on every RTL change needs a
-reason from a report, a review or a failing test, and coverage runs in CI.
-The tile outline that 52% utilization gives from the frozen tile's measured
-cell area is 83.808 x 209.52 um (1:2.5), and the strip it gives is
-851.04 x 223.56 um (specification, Floorplan).
+The design is **not signed off**. `make signoff` from a clean checkout at
+commit `2d9e323` (run record *Closure build*, `runs/closure_build.rst`) built
+both levels to GDS and ran `signoff` whole on each. Its failures were then
+fixed at their cause, each as noted below, but not every fix has been through
+a whole build and sign-off.
 
-The design is **not signed off**. `make signoff` from a clean checkout
-(fourth attempt, commit `02288c5`, `runs/clean_build.rst`) builds both
-levels to GDS, runs `signoff` whole on each and runs every script of the
-project. Both levels sign off OPEN, every miss listed in `signoff/pending`:
-the tile on setup, port skew and slew, the top on slack, slew, port skew,
-clock slew and VSS drop (and on the tile's open items).
+The tile is signed off: `signoff` gives SIGNOFF PASS on the tile rebuilt
+from the route stage of that build with the ECO of commit `b11523a` (setup
++7.9 ps at SS, hold +1.7 ps, both modes; every check passes). That tile was
+not yet built from a clean checkout at one commit. The port
+skew miss (55.7 ps against 50 ps) was closed by the ECO stage's clock step,
+and the shift-mode hold miss at the generator input registers (-33.0 ps) by
+the shift-mode input budget, which the specification now states.
 
-Closed on the tile: routing (0 router violations), hold at every corner,
-IR, clock slew, drc, lvs and every other check of its sign-off but slack,
-clocks and electrical. Closed on the top: routing (0 router violations),
-drc, lvs, grid, power, crossings, equivalence, the bench, coverage and
-mutants; the gap between the top's view-based and flat timing at the tiles'
-inputs (design review R8: flat hold into the tiles is -2.4 ps, where the
-second pass read -33.6 ps). Open on the tile: setup at the generator inputs
-(-18.9 ps at SS, 13 endpoints), port skew (50.1 ps against 50 ps, the reset
-output register) and the scan enable's slew at four clock gates (up to
-0.336 ns against 0.32 ns). Open on the top: setup (-34.8 ps at SS, most of
-it the generator inputs into the tiles, whose window is too narrow for any
-clock balance of the top's registers); hold on scan shift paths into the
-head's scratch registers (-33.2 ps at SS), the port skew (134.0 ps) and a
-clock slew miss, all three behind one ICGx1 clock gate whose output slew is
-340 ps; VDD passes but VSS drops 2.286% against 2.0% at the ECO's hold
-buffers, which takes the two levels' sum at 1.25 times full load to 3.180%
-against 3%. The top's tree stage now sizes such gates up (commit `01ca424`). A
-fifth attempt of `make signoff` with it cut that gate's extracted slew on
-the routed top from 188.5 to 55.9 ps, but was stopped in the top's ECO,
-whose hold repair reached its buffer limit and whose incremental global
-route did not converge, so no top with the change has reached GDS.
+Closed on the top (build at `2d9e323`, on the tile before those two fixes):
+setup (+28.1 ps at SS), hold (+1.5 ps at FF), port skew, clock slew, slews,
+grid, crossings, equivalence, bench, coverage and mutants. Flat hold across
+both levels is +1.5 ps at FF once the flat script counts the top's budgets
+from the top's own registers (commit `f8f64a9`).
 
-Figures in the table come from the fourth attempt of `make signoff` (commit
-`02288c5`), except where the run column names another.
+Open, each in `signoff/pending`: the top's routing (131 router violations
+after twelve iterations in the gap east of the second memory column, with
+11 drc markers and 16 shorts there; the router bound is now 30 iterations,
+and that top had not reached sign-off when these figures were taken); the
+top's VSS drop (2.324% against 2.0%) and the sum at 1.25 times full load
+(3.279% against 3%); flat setup on 13 scan input paths in the functional mode
+(-10.0 ps at SS); and the tile's utilization (53.4% against 52%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff --only bench`, workload run |
-| Latency, input pin to output pin | at most 12 cycles | 10 | `signoff --only bench`, workload run |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 55,715 final (49,502 synthesized) | fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 17,816 final: 8,879 port buffers, 3,461 hold buffers, 260 clock buffers, 5,216 others | fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup -18.9 ps at SS (13 generator inputs), hold met (+2.2 ps at FF) | whole `signoff` run of the tile, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Setup and hold, top, both modes, SS and FF | no negative slack | setup -34.8 ps at SS (1,139 endpoints), hold -33.2 ps at SS (scan shift paths into the head); flat: setup -40.3 ps at SS, hold -21.0 ps at FF (-2.4 ps into the tiles) | whole `signoff` run of the top and `make flat-timing`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.258%, top 0.874% on VDD and 2.286% on VSS; both at 1.25 times full load 3.180% | whole `signoff` run of each level, `make measure-ir`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Idle power | at most 18% of full load | 7.7% whole design (tiles 7.5%), memories' own power not included | `make measure-power`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Partial-load power | at most 30% of full load | 26.5% whole design (tiles 26.3%), memories' own power not included | `make measure-power`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.8% | `make measure-gating`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% of traffic cycles | `make measure-sched`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| SLVT cells | at most 28% per level | tile 4.54%, top 3.83% | `make measure-slvt`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Tile utilization | 52% | 52.1% (final, frozen outline) | `make measure-utilization`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels`, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Mutants caught, tile draw | 85% of 30, 70% of 20 control | 100%, 90% | whole `signoff` run of the tile, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Mutants caught, top draw | 85% of 30, 70% of 20 control | 90%, 100% (three survivors listed in `runs/mutants.rst`) | whole `signoff` run of the top, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100%, 99.4%; top 100%, 99.3% | `signoff` coverage check of each whole run, fourth attempt of `make signoff` (`runs/clean_build.rst`) |
+| Throughput | 100% of words | 100% | `signoff` bench, commit `2d9e323` |
+| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, commit `2d9e323` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized, 57,437 final | `make signoff` at `2d9e323` |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 19,189 final | `make signoff` at `2d9e323` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +7.9 ps at SS, hold +1.7 ps, SIGNOFF PASS | `signoff` of the tile at `b11523a` (route stage of `2d9e323`) |
+| Setup and hold, top, both modes, SS and FF | no negative slack | setup +28.1 ps, hold +1.5 ps; flat setup -10.0 ps (13 scan input paths), flat hold +1.5 ps | `signoff` of the top and `make flat-timing` on the build at `2d9e323` |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.299%, top 2.324% on VSS; sum 3.279% | `signoff` and `make measure-ir` at `2d9e323` |
+| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power` at `2d9e323` |
+| Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power` at `2d9e323` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating` at `2d9e323` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched` at `2d9e323` |
+| SLVT cells | at most 28% per level | tile 3.85%, top 2.11% | `make measure-slvt` at `2d9e323` |
+| Tile utilization | 52% | 53.4% | `make measure-utilization` at `2d9e323` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels` at `2d9e323` |
+| Mutants caught | 85% of 30, 70% of 20 control | pass at both levels (survivors in `runs/mutants.rst`) | `signoff` at `2d9e323` |
+| Coverage of the RTL by the bench | 90% of lines and branches | pass at both levels | `signoff` at `2d9e323` |
 
 ## Layout of the repository
 
@@ -109,6 +98,8 @@ levels, the tile flow through placement with the floorplan check, and
 first, then its views, then the top), runs `signoff` on each, the reset and
 scan shift simulations, flat timing, the hand-off views, the pin order check
 and the measurements. It takes hours and runs outside CI.
+
+`make pictures` draws both final GDS into `build/pictures`.
 
 Other targets: `make tile-final` and `make top-final` (each level to GDS),
 `make tile-views` (the tile's LEF and Liberty for the top, one corner a
