@@ -248,3 +248,43 @@ given once the design is routed.
      - 0
      -
      - ``clean_build.rst``
+   * - closure-2d9e323
+     - fei_tile
+     - final
+     - +5.9
+     - 0.0
+     - +2.1
+     - 0
+     - 0
+     - 8,967
+     - ``closure_build.rst``
+   * - closure-2d9e323
+     - fei_top
+     - final
+     - +28.1
+     - 0.0
+     - +1.5
+     - 0
+     - 131
+     -
+     - ``closure_build.rst``
+   * - closure-b11523a
+     - fei_tile
+     - final (ECO rerun)
+     - +7.9
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - 8,967
+     - ``closure_build.rst``
+   * - closure-b11523a
+     - fei_top
+     - ECO
+     - +10.3
+     - 0.0
+     - -1.1
+     - 0
+     - 0
+     -
+     - ``closure_build.rst``
