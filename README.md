@@ -33,7 +33,12 @@ grid, crossings, equivalence, bench, coverage and mutants. Flat hold across
 both levels is +1.5 ps at FF once the flat script counts the top's budgets
 from the top's own registers (commit `f8f64a9`).
 
-Open, each in `signoff/pending`: the top's routing (131 router violations
+The top rebuilt on the signed-off tile at commit `b11523a` routes clean:
+routing, lvs and clocks pass, setup is +10.3 ps at SS, and one hold path
+misses by 1.1 ps at FF and 11 pins miss slew at SS (a partial `signoff` run,
+drc and the function checks not run). Its VSS drop is 2.259%.
+
+Open, each in `signoff/pending`: on the build at `2d9e323`, the top's routing (131 router violations
 after twelve iterations in the gap east of the second memory column, with
 11 drc markers and 16 shorts there; the router bound is now 30 iterations,
 and that top had not reached sign-off when these figures were taken); the
