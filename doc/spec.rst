@@ -491,6 +491,13 @@ channel wire. In ``shift`` every port has 5 ns each way on the 10 ns clocks,
 and the generator and scan inputs keep their minimum input delay of 40 ps,
 because the top drives them over the same port buffers in both modes.
 
+The tile's inputs take at most 100 ps of slew at every corner. The tile's
+timing views carry that limit on each input pin, and the top's repair and
+sign-off hold each net into a tile to it. The views are scalar, so each
+input's setup arc is taken at that slew and its hold arc at a sharp edge,
+with the tile's own 5% derates on its data path and clock tree added to both;
+the top's derates apply to the views' delay arcs.
+
 Power and IR drop
 -----------------
 

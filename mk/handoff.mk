@@ -82,7 +82,7 @@ views:
 	@$(run_view); \
 	for corner in $(VIEWS_CORNERS); do \
 	  run_view fei_tile_$$corner env LEVEL=fei_tile IN=$(TILE)/final.odb BUILD=$(VIEWS_DIR)/scratch \
-	    CORNER=$$corner $(OPENROAD_RUN) flow/fei_tile/views.tcl; \
+	    SDC=constraints/fei_tile.func.sdc CORNER=$$corner $(OPENROAD_RUN) flow/fei_tile/views.tcl; \
 	  mv $(VIEWS_DIR)/scratch/fei_tile/views/fei_tile_$$corner.lib $(VIEWS_DIR)/scratch/fei_tile/views/fei_tile.lef \
 	    $(VIEWS_DIR)/fei_tile/; \
 	done

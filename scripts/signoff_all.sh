@@ -43,15 +43,24 @@ wait "$side"
 # the simulations, flat timing, views and pin orders read only the final
 # databases, so they run beside the top's sign-off; the measurements read
 # both sign-off reports
+# These run in three lines beside it, each line on its own cores: the
+# sign-off on $threads, flat timing and the insertion delays on $side_jobs
+# threads, the simulations and the views on one each.
 step top_signoff signoff run signoff/fei_top.toml -j "$threads" "${record[@]}" --out build/signoff/fei_top &
-side=$!
-step reset_sim make reset-sim
-step scan_sim make scan-sim
-step flat_timing make flat-timing
-step insertion make insertion
-step views make views
+sides=($!)
+(
+    step flat_timing make flat-timing NUM_THREADS="$side_jobs"
+    step insertion make insertion NUM_THREADS="$side_jobs"
+) &
+sides+=($!)
+(
+    step reset_sim make reset-sim
+    step scan_sim make scan-sim
+) &
+sides+=($!)
+step views make views NUM_THREADS=1
 step pin_order_check make pin-order-check
-wait "$side"
+wait "${sides[@]}"
 step measure make measure
 
 failed=0

@@ -7,6 +7,11 @@ if {$corner ni $corner_names} {
 }
 file mkdir $tile_views_dir
 
+# the slew that the top may bring to any tile input, in ps, at every corner
+# (the specification's tile interface budgets); the view's setup arcs are
+# taken at it and its input pins carry it as their limit
+set tile_input_slew 100
+
 # the checkpoint brings the LEFs, so only this corner's Liberty is read
 set_thread_count [flow_env NUM_THREADS 4]
 read_checkpoint [flow_env IN]
@@ -19,7 +24,8 @@ set_platform_rc
 
 # the view is built from the clock alone
 # a driving cell on the clock port would be counted into every arc, and the
-# top applies its own derates, uncertainty and port budgets
+# top applies its own uncertainty and port budgets, and its derates to the
+# view's delay arcs; the tile's derates on its check arcs are added below
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
 # before the tree is built the clock port drives every register itself, and
@@ -100,6 +106,32 @@ proc drop_timing_group {text type} {
   }
   return [string replace $text $start $index]
 }
+# the tile's own derates, from its functional constraints, and the slew limit
+# of its inputs, on each input's setup and hold arcs (see derate_corrections),
+# each input timed from an edge of the clock at the port
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "core_clk"} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock core_clk $data_inputs
+set corrections [derate_corrections $data_inputs [derate_lines [flow_env SDC]] $tile_input_slew]
+lassign [apply_derate_corrections $lib_text $corrections $tile_input_slew \
+  [lmap port $data_inputs {get_full_name $port}]] lib_text derated_arcs limited
+if {$derated_arcs == 0 || $limited != [llength $data_inputs]} {
+  stage_fail "views: $derated_arcs arcs took the derates, $limited inputs the slew limit"
+}
+set worst_setup 0
+set worst_hold 0
+dict for {name deltas} $corrections {
+  lassign $deltas setup_rise setup_fall hold_rise hold_fall
+  set worst_setup [expr {max($worst_setup, $setup_rise, $setup_fall)}]
+  set worst_hold [expr {max($worst_hold, $hold_rise, $hold_fall)}]
+}
+puts [format "views: derates and %.0f ps input slew on %d arcs of %d inputs, setup up to %.1f ps, hold up to %.1f ps" \
+  $tile_input_slew $derated_arcs [dict size $corrections] $worst_setup $worst_hold]
+
 if {$clock_loads > 64} {
   foreach type {min_clock_tree_path max_clock_tree_path} {
     set lib_text [drop_timing_group $lib_text $type]

@@ -68,6 +68,25 @@ if {![regexp {timing_type\s*:\s*setup_rising} $lib_text]} {
   stage_fail "views: $lib.partial has no setup arcs"
 }
 
+# the top's own derates on its inputs' setup and hold arcs (see
+# derate_corrections); the slews at the top's inputs are the chip's, so the
+# view takes a sharp edge and sets no slew limit
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk ring_clk}} {
+    lappend data_inputs $port
+  }
+}
+set corrections [derate_corrections $data_inputs [derate_lines $sdc] 0]
+lassign [apply_derate_corrections $lib_text $corrections 0 {}] lib_text derated_arcs
+if {$derated_arcs == 0} {
+  stage_fail "views: no setup or hold arc took the derates"
+}
+puts "views: derates on $derated_arcs arcs of [dict size $corrections] inputs"
+set file [open $lib.partial w]
+puts -nonewline $file $lib_text
+close $file
+
 # an output without an arc, tied or held by the mode, would read as
 # unconstrained at the chip
 set starts [regexp -all -indices -inline {pin\("[^"]+"\) \{} $lib_text]

@@ -347,3 +347,126 @@ proc slew_violations {} {
   set log [utl::redirectStringEnd]
   return [regexp -all -line {\(VIOLATED\)\s*$} $log]
 }
+
+# A level's own derates and its inputs' slew in its timing view
+# write_timing_model leaves derates out: with the level's 5% derates set, the
+# tile's model came out byte for byte the same as without, so the top timed
+# each tile input without the tile's derate on its data path and clock tree.
+# Its check arcs are scalars, taken at a zero input slew, so the top also
+# timed each tile input as if its net arrived with a sharp edge: a net with
+# 117 ps of slew at a ring input costs the tile's input buffer 27 ps. Flat
+# timing read -18.9 ps at SS on that input where the top read +53 ps: 45 ps
+# of derate and 27 of slew.
+# Both go into each input's setup and hold arcs as the change that they make
+# to that input's worst slack, rise and fall apart: setup by the loss of max
+# slack with the derates set and the input at the view's slew limit, hold by
+# the loss of min slack with the derates set and a sharp edge, the worst case
+# for each. The view then limits each input's slew to that value, so that
+# the parent's repair and sign-off hold its nets to it. Delay arcs are left
+# as written, since the parent's own derates apply to them.
+proc derate_lines {sdc} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} $text]
+  if {![llength $lines]} {
+    stage_fail "views: $sdc sets no derate"
+  }
+  return $lines
+}
+
+proc input_slacks {ports properties} {
+  set slacks {}
+  foreach port $ports {
+    set values {}
+    foreach property $properties {
+      lappend values [get_property $port $property]
+    }
+    dict set slacks [get_full_name $port] $values
+  }
+  return $slacks
+}
+
+# {port {setup_rise setup_fall hold_rise hold_fall} ...} for the inputs whose
+# slacks are finite both ways; $ports are the data inputs, timed as they are
+# in the session, whose own derates and input slews are taken off first
+proc derate_corrections {ports lines slew} {
+  set properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+  unset_timing_derate
+  set_input_transition 0 $ports
+  set plain [input_slacks $ports $properties]
+  foreach line $lines {
+    uplevel #0 $line
+  }
+  set held [input_slacks $ports [lrange $properties 2 3]]
+  set_input_transition $slew $ports
+  set late [input_slacks $ports [lrange $properties 0 1]]
+  set corrections {}
+  dict for {name values} $plain {
+    set deltas {}
+    foreach before $values after [concat [dict get $late $name] [dict get $held $name]] {
+      if {![string is double -strict $before] || ![string is double -strict $after] ||
+          abs($before) > 1e6 || abs($after) > 1e6} {
+        set deltas {}
+        break
+      }
+      lappend deltas [expr {$before - $after}]
+    }
+    if {[llength $deltas] == 4} {
+      dict set corrections $name $deltas
+    }
+  }
+  return $corrections
+}
+
+# adds the corrections to the scalar setup_rising and hold_rising arcs of each
+# pin in a Liberty text written by write_timing_model, and gives each of the
+# inputs named the slew limit
+proc apply_derate_corrections {lib_text corrections slew inputs} {
+  set starts [regexp -all -indices -inline {pin\("[^"]+"\) \{} $lib_text]
+  lappend starts [list [string length $lib_text] 0]
+  set out [string range $lib_text 0 [expr {[lindex $starts 0 0] - 1}]]
+  set changed 0
+  set limited 0
+  set anchor "direction : input;"
+  foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+    set group [string range $lib_text [lindex $start 0] [expr {[lindex $next 0] - 1}]]
+    regexp {pin\("([^"]+)"\)} $group -> name
+    set at [string first $anchor $group]
+    if {$at >= 0 && $name in $inputs} {
+      set at [expr {$at + [string length $anchor]}]
+      set group [string cat [string range $group 0 [expr {$at - 1}]] \
+        "\n      max_transition : [format %.1f $slew];" [string range $group $at end]]
+      incr limited
+    }
+    if {[dict exists $corrections $name]} {
+      lassign [dict get $corrections $name] setup_rise setup_fall hold_rise hold_fall
+      set arcs [regexp -all -inline -indices {timing\(\) \{} $group]
+      lappend arcs [list [string length $group] 0]
+      set new [string range $group 0 [expr {[lindex $arcs 0 0] - 1}]]
+      foreach arc [lrange $arcs 0 end-1] after [lrange $arcs 1 end] {
+        set body [string range $group [lindex $arc 0] [expr {[lindex $after 0] - 1}]]
+        if {[regexp {timing_type : (setup_rising|hold_rising);} $body -> type]} {
+          if {$type eq "setup_rising"} {
+            set deltas [list rise $setup_rise fall $setup_fall]
+          } else {
+            set deltas [list rise $hold_rise fall $hold_fall]
+          }
+          foreach {edge delta} $deltas {
+            set pattern [string map [list EDGE $edge] {EDGE_constraint\(scalar\) \{\s*values\("([-0-9.eE+]+)"\);}]
+            if {![regexp -indices $pattern $body -> at]} {
+              stage_fail "views: pin $name has no scalar $type ${edge}_constraint"
+            }
+            set value [string range $body {*}$at]
+            set body [string replace $body {*}$at [format %.5f [expr {$value + $delta}]]]
+          }
+          incr changed
+        }
+        append new $body
+      }
+      set group $new
+    }
+    append out $group
+  }
+  return [list $out $changed $limited]
+}
