@@ -196,7 +196,7 @@ The findings whose test is a layout run were checked in the first full pass.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
      - Open. On the sign-off build at ``99d5cd2`` (run record *Sign-off
-       build*), the top passes its own setup and hold on the tiles' views,
+       build at 99d5cd2*), the top passes its own setup and hold on the tiles' views,
        and flat timing across both levels passes hold at FF (+2.2 ps) but
        misses setup at SS by 18.9 ps on one path, from the head's
        ``mem_write_reg`` into tile 0's ring input register. The tile's views

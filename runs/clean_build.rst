@@ -11,9 +11,9 @@ reach detailed routing in this session.
 The views fix
 -------------
 
-A probe on the second pass's final databases (``runs/top_route2.rst``)
-traced the gap between the top's view-based timing and flat timing (design
-review R8). The path that flat timing put worst at FF, ``sched_entry[551]_reg``
+A probe on the second pass's final databases (run record *Top to GDS,
+second pass*) traced the gap between the top's view-based timing and flat
+timing (design review R8). The path that flat timing put worst at FF, ``sched_entry[551]_reg``
 into ``u_tile0/sched_out_entry[39]_reg``, read +58.5 ps of hold with the
 tile's FF view and -33.6 ps flat. Its tile clock pin arrives at 186.8 ps in
 both; the difference lay inside the view. The tile's views were written on
@@ -26,9 +26,9 @@ the arc is 209.9 ps and the SS view's clock tree paths are 393.6 to 520.0 ps
 (rise) where the routed tile's registers sit at 435 to 538 ps; before, 282.5
 to 419.1 ps. Commit ``d988990``.
 
-A top built on corrected views of the earlier tile (``tile_route3.rst``),
-with the flow of ``de1700f`` at six threads in a build folder of its own,
-then read flat at FF a hold of -8.6 ps into the tiles (844 endpoints)
+A top built on corrected views of the earlier tile (run record *Tile to GDS
+at the frozen outline*), with the flow of ``de1700f`` at six threads in a
+build folder of its own, then read flat at FF a hold of -8.6 ps into the tiles (844 endpoints)
 against -0.9 ps in its own flow report, where the second pass read -33.6
 against +2.4 ps: the gap between views and flat timing fell from 36 ps to
 under 8 ps. That top (below) is a probe, not the product.
@@ -329,8 +329,8 @@ The probe top on corrected views
 --------------------------------
 
 The flow of ``de1700f`` (memory columns spaced 0.96 um) on the tile of
-``tile_route3.rst`` with views written through a SPEF, six threads, a
-build folder of its own:
+run record *Tile to GDS at the frozen outline* with views written through a
+SPEF, six threads, a build folder of its own:
 
 * route (1,233 s): no overflow, 0 router violations, where the second pass
   ended its bounded route with 12, five of them at memory abutments;

@@ -27,7 +27,7 @@ given once the design is routed.
      -
      -
      - 9,379
-     - ``rules.rst``
+     - Rule count from the first synthesis
    * - synth-r2
      - fei_tile
      - synthesis
@@ -37,7 +37,7 @@ given once the design is routed.
      -
      -
      - 8,640
-     - ``rules.rst``
+     - Rule count from the first synthesis
    * - place-64x160
      - fei_tile
      - placement, stopped
@@ -47,7 +47,7 @@ given once the design is routed.
      -
      -
      - 10,848
-     - ``tile_outline.rst``
+     - Tile outline and placed timing
    * - place-87x218
      - fei_tile
      - placement
@@ -57,7 +57,7 @@ given once the design is routed.
      -
      -
      - 7,914
-     - ``tile_outline.rst``
+     - Tile outline and placed timing
    * - place-82x205
      - fei_tile
      - placement
@@ -67,7 +67,7 @@ given once the design is routed.
      -
      -
      - 7,917
-     - ``tile_outline.rst``
+     - Tile outline and placed timing
    * - top-place-1
      - fei_top
      - placement
@@ -77,7 +77,7 @@ given once the design is routed.
      -
      -
      - 2,152
-     - ``top_place.rst``
+     - Top placement
    * - top-place-2
      - fei_top
      - placement
@@ -87,7 +87,7 @@ given once the design is routed.
      -
      -
      - 2,153
-     - ``top_place.rst``
+     - Top placement
    * - route-1
      - fei_tile
      - GDS
@@ -97,7 +97,7 @@ given once the design is routed.
      - 0
      - 0
      - 9,127
-     - ``tile_route.rst``
+     - Tile through clock tree, routing and GDS
    * - route-2
      - fei_tile
      - GDS, after ECO
@@ -107,7 +107,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,816
-     - ``tile_route2.rst``
+     - Tile to GDS at RTL freeze
    * - top-place-3
      - fei_top
      - placement
@@ -117,7 +117,7 @@ given once the design is routed.
      -
      -
      - 2,190
-     - ``top_clock.rst``
+     - Top placement and clock tree
    * - top-cts-4
      - fei_top
      - clock tree
@@ -127,7 +127,7 @@ given once the design is routed.
      -
      -
      -
-     - ``top_clock.rst``
+     - Top placement and clock tree
    * - top-route-1
      - fei_top
      - GDS, four router iterations, no ECO
@@ -137,7 +137,7 @@ given once the design is routed.
      - 0
      - 2,501
      -
-     - ``top_route.rst``
+     - Top to GDS, first pass
    * - route-3
      - fei_tile
      - GDS at the frozen outline, after ECO
@@ -147,7 +147,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,792
-     - ``tile_route3.rst``
+     - Tile to GDS at the frozen outline
    * - top-route-2
      - fei_top
      - GDS, 12 router iterations, ECO routed again whole
@@ -157,7 +157,7 @@ given once the design is routed.
      - 0
      - 12
      -
-     - ``top_route2.rst``
+     - Top to GDS, second pass
    * - clean-1
      - fei_tile
      - ECO stopped (GRT-0232, incremental global route)
@@ -167,7 +167,7 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-2
      - fei_tile
      - GDS, ECO routed again whole (``make signoff``)
@@ -177,7 +177,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,813
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-2
      - fei_top
      - route stage stopped at global route
@@ -187,7 +187,7 @@ given once the design is routed.
      - 0
      -
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-3
      - fei_top
      - route stage stopped at global route
@@ -197,7 +197,7 @@ given once the design is routed.
      - 0
      -
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - probe-views
      - fei_top
      - GDS on the earlier tile with corrected views, six threads
@@ -207,7 +207,7 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-4
      - fei_tile
      - GDS, signed off OPEN (slack, clocks, electrical)
@@ -217,7 +217,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,813 (with taps)
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-4
      - fei_top
      - GDS, sign-off FAIL (slack, clocks, electrical, ir)
@@ -227,7 +227,7 @@ given once the design is routed.
      - 0
      - 0
      - 148,654 (with taps and tiles)
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - probe-trunk
      - fei_top
      - route, on the second attempt's tile, six threads
@@ -237,7 +237,7 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - clean-5
      - fei_top
      - stopped in the ECO (hold repair at its buffer limit, incremental global route not converging)
@@ -247,7 +247,7 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``clean_build.rst``
+     - make signoff from a clean checkout, and the views fix
    * - closure-2d9e323
      - fei_tile
      - final
@@ -257,7 +257,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,967
-     - ``closure_build.rst``
+     - Closure build
    * - closure-2d9e323
      - fei_top
      - final
@@ -267,7 +267,7 @@ given once the design is routed.
      - 0
      - 131
      -
-     - ``closure_build.rst``
+     - Closure build
    * - closure-b11523a
      - fei_tile
      - final (ECO rerun)
@@ -277,7 +277,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,967
-     - ``closure_build.rst``
+     - Closure build
    * - closure-b11523a
      - fei_top
      - ECO
@@ -287,7 +287,7 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``closure_build.rst``
+     - Closure build
    * - signoff-99d5cd2
      - fei_tile
      - final, sign-off PASS
@@ -297,7 +297,7 @@ given once the design is routed.
      - 0
      - 0
      - 8,889
-     - ``signoff_build.rst``
+     - Sign-off build at 99d5cd2
    * - signoff-99d5cd2
      - fei_top
      - final (vt stage)
@@ -307,4 +307,14 @@ given once the design is routed.
      - 0
      - 0
      -
-     - ``signoff_build.rst``
+     - Sign-off build at 99d5cd2
+   * - views-99d5cd2
+     - fei_top
+     - final, timed on the tile's corrected views
+     - -16.4
+     -
+     - -1.1
+     - 0
+     - 0
+     -
+     - The tile's timing views against flat timing

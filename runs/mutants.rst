@@ -164,9 +164,9 @@ pass. The gate-level simulation was not run with it at either level.
 Top draw on the frozen RTL
 --------------------------
 
-The whole sign-off run of the second top pass (``runs/top_route2.rst``)
-drew 31 mutants of any kind and 25 of control logic. Of the first, 24 were
-caught, 3 hung the bench (counted as caught by the check), 1 was
+The whole sign-off run of the second top pass (run record *Top to GDS,
+second pass*) drew 31 mutants of any kind and 25 of control logic. Of the
+first, 24 were caught, 3 hung the bench (counted as caught by the check), 1 was
 equivalent and 3 survived; of the control draw, 20 were caught, 3 were
 equivalent and 2 were set aside. The check passes. The survivors are
 listed here as misses, and none has a better test yet:

@@ -111,7 +111,8 @@ Full-load power over the workload's window (6,412 to 9,326 ns) is 35.8 mW
 at TT, against the plan's estimate of 21.5 mW a tile. Mutant survivors
 (caught 30 of 30 and 18 of 20 control) are 103 (``s2_load`` stuck at 1,
 equivalent at the ports) and 108 (tile 0's ring valid during reset, seen
-only at its own ring port), as ``runs/mutants.rst`` gives.
+only at its own ring port), as run record *Mutants and
+coverage* gives.
 
 The flow's ECO report read setup +5.2 ps and hold +1.1 ps where signoff
 reads -0.4 ps and -7.0 ps, both on port paths. The difference has not been

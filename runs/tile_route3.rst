@@ -82,7 +82,8 @@ ECO report read +4.7 ps. Setup is +2.6 ps at SS. Both runs passed drc (0
 violations), lvs, gatesim, equiv, rtl, bench, power, electrical, routing,
 crossings, grid, sdc, exceptions, constrained and corners; mutants caught 30
 of 30 and 18 of 20 control (survivors 103 and 108, as in
-``runs/mutants.rst``), coverage 100% of lines and 99.4% of branches.
+run record *Mutants and coverage*), coverage 100% of lines and 99.4% of
+branches.
 
 The project's own scripts on this database:
 

@@ -44,7 +44,7 @@ and the tiles' registers lead the top's mean arrival by 15 ps so that those
 inputs keep hold. Repair at global route resized 2,184 cells (733 to a faster
 threshold) and left the worst bit at -19.9 ps before the last legalization.
 The schedule memories' enables, -188 ps at global route in the probe runs of
-``top_clock.rst``, met after repair.
+run record *Top placement and clock tree*, met after repair.
 
 Detailed routing did not converge in the time of this pass. The router's
 violations fell from 4,499 after the first iteration to 2,185 after the

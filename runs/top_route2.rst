@@ -1,8 +1,9 @@
 Top to GDS, second pass
 =======================
 
-The top on the frozen tile of ``tile_route3.rst``, with its final views
-(LEF and one Liberty a corner, each written in a session of its own), with
+The top on the frozen tile of run record *Tile to GDS at the frozen outline*,
+with its final views (LEF and one Liberty a corner, each written in a
+session of its own), with
 ``make top-final NUM_THREADS=8`` in the same build folder as the tile. The
 flow changed during the pass, each change from a report of this pass or of a
 probe run on the tile's tree-stage views (``BUILD`` of its own):
@@ -137,7 +138,7 @@ Levels is open because the tile's own report says OPEN. The checks:
        gives 2.284% at 1.25 times full load against 3% (pass)
    * - mutants
      - pass, 90% of the draw and 100% of the control draw; three survivors
-       listed in ``runs/mutants.rst``
+       listed in run record *Mutants and coverage*
    * - coverage
      - pass, 100% of lines and 99.3% of branches
    * - slack

@@ -14,7 +14,7 @@ target is ASAP7 at 1.0 GHz at the SS corner.
 ## Status
 
 Both levels were built from the sources to GDS by `make signoff` at commit
-`99d5cd2` (run record *Sign-off build*, `runs/signoff_build.rst`, which says
+`99d5cd2` (run record *Sign-off build at 99d5cd2*, which says
 how the clone that ran it was brought to that commit and which steps were
 run outside it). `signoff` gives **SIGNOFF PASS fei_tile** (inside `make
 signoff`) and **SIGNOFF PASS fei_top** (a whole run of `signoff --record` on
@@ -56,7 +56,7 @@ utilization (53.0% against 52%).
 | SLVT cells | at most 28% per level | tile 4.01%, top 2.04% | `make measure-slvt` at `99d5cd2` |
 | Tile utilization | 52% | 53.0% | `make measure-utilization` at `99d5cd2` |
 | Top channels | at most 12 um | 10.368 um | `make measure-channels` at `99d5cd2` |
-| Mutants caught | 85% of 30, 70% of 20 control | pass at both levels (survivors in `runs/mutants.rst`) | `signoff` at `99d5cd2` |
+| Mutants caught | 85% of 30, 70% of 20 control | pass at both levels (survivors in run record *Mutants and coverage*) | `signoff` at `99d5cd2` |
 | Coverage of the RTL by the bench | 90% of lines and branches | pass at both levels | `signoff` at `99d5cd2` |
 
 ## Layout of the repository
