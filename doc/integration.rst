@@ -417,6 +417,16 @@ functional SDC without ``set_driving_cell``), and that both levels' SDCs call
 ``at_mean_arrival`` from the sign-off command's SDC library, so they must be
 read with the netlist and not with the models.
 
+Each timing model is scalar and written without derates, so the views add
+their level's 5% derates (and the memory's 10%) to the setup and hold arcs of
+each input, as the change in that input's worst slack. The tile's setup arcs
+are taken at an input slew of 100 ps and its hold arcs at a sharp edge, and
+each data input of the tile's Liberty carries ``max_transition : 100`` (the
+specification, section Timing budgets). The top's views set no slew limit and
+take every input with a sharp edge, so the chip must allow for the slew at
+the top's inputs. The delay arcs carry no derate of their own level, and the
+chip applies its own. ``notes.txt`` in the views folder says the same.
+
 Pin order
 ---------
 

@@ -56,8 +56,16 @@ fei_top.gds holds no layout of the schedule memory (fakeram_256x64), which
 the kit has as an abstract only. The chip must merge the memory's layout.
 
 The schedule memory has a typical view only. The top's SS and FF Liberty
-time every path through it with its TT tables, and a timing model carries
-none of the 0.90 and 1.10 derates that the top's SDCs put on it.
+time every path through it with its TT tables. The top's Liberty carries the
+0.90 and 1.10 derates that its SDCs put on the memory, and its own 5%, on its
+inputs' setup and hold arcs only, and none on its delay arcs.
+
+Each timing model is scalar and written without derates, so the views add
+their level's derates to each input's setup and hold arcs, as the change in
+that input's worst slack. The tile's setup arcs are taken at an input slew of
+100 ps and its hold arcs at a sharp edge, and each of its data inputs carries
+max_transition 100. The top's inputs are taken with a sharp edge and carry no
+slew limit.
 
 The top's Liberty is written in the functional mode, from fei_top.model.sdc
 (fei_top.func.sdc without set_driving_cell). scan_en and test_mode are held
