@@ -195,18 +195,19 @@ The findings whose test is a layout run were checked in the first full pass.
        +67.8 ps), and the routed tile's worst setup paths are port paths.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
-     - Open. On the sign-off build at ``99d5cd2`` (run record *Sign-off
-       build at 99d5cd2*), the top passes its own setup and hold on the tiles' views,
-       and flat timing across both levels passes hold at FF (+2.2 ps) but
-       misses setup at SS by 18.9 ps on one path, from the head's
-       ``mem_write_reg`` into tile 0's ring input register. The tile's views
-       are written without the 5% derates, so the top's sign-off does not
-       derate the tile's own data and clock paths, about 45 ps on that path
-       (an estimate from its delays, not a run). Earlier builds: flat setup
+     - Open. In the release build at ``9a2b601`` (run record *Release
+       build at 9a2b601*), both levels pass sign-off, and flat timing across
+       both passes setup (+14.8 ps at SS) but misses hold at FF by 6.2 ps on
+       251 paths from the tiles' ``pcs_data`` registers to the top's
+       ``pcs{k}_data`` outputs. The tile's timing model gives each output a
+       single arc at the slow path's delay (371.1 ps at FF for
+       ``pcs_data[204]``, whose fastest path takes 353.1 ps), so the top
+       reads hold out of the tiles too well. Earlier builds: flat setup
+       -18.9 ps into tile 0's ring input (closed by the views' derates),
        -10.0 ps into tile 7's scan inputs (closed by the scan inputs'
        window), -40.3 ps into the tiles' generator inputs (closed by the
        input register).
-     - ``make flat-timing`` on the sign-off build
+     - ``make flat-timing`` in the release build
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

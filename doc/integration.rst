@@ -9,10 +9,8 @@ north edge. The host's register ring, the resets and the test ports enter at
 the west end. This chapter gives what the chip needs to place, clock, supply
 and connect the block.
 
-The figures come from the fourth build of ``make signoff`` from a clean
-checkout (commit ``02288c5``, run record *make signoff from a clean checkout,
-and the views fix*, section Fourth attempt) unless a section names another
-source. They will be replaced by those of the release build.
+The figures come from the release build, one ``make signoff`` from a clean
+checkout of commit ``9a2b601`` (run record *Release build at 9a2b601*).
 
 Outline and placement
 ---------------------
@@ -50,18 +48,18 @@ Ports by edge
    * - Edge
      - Faces
      - Ports
-     - Pin shapes in the fourth build
+     - Pin shapes
      - Layers
    * - south
      - generator array
      - ``gen{k}_data``, ``gen{k}_valid``, ``gen{k}_ready``, tile k's
        ``scan_in`` bits, ``core_clk``
-     - 4,433
+     - 4,441
      - M3 and M5 alternating, ``core_clk`` on M5
    * - north
      - PCS array
      - ``pcs{k}_data``, ``pcs{k}_valid``, tile k's ``scan_out`` bits
-     - 4,424
+     - 4,432
      - M3 and M5 alternating
    * - west
      - host and test
@@ -80,10 +78,6 @@ Ports by edge
      - ``VDD`` and ``VSS``
      - 86 and 84
      - M9
-
-The fourth build had 24 scan chains a tile. The current RTL has 25, which adds
-one ``scan_in`` pin to the south edge and one ``scan_out`` pin to the north
-edge for each tile.
 
 Each port's data bits lie in bit order with block 0 at the west end, over
 about 78.5 um from x = 104.301 + 94.176 k um, followed by its valid, its ready
@@ -114,12 +108,12 @@ Clocks
      - the ring side of the head only
 
 The insertion delays below were written by ``make insertion``
-(``scripts/clock_insertion.tcl``) on the sign-off build at commit
-``99d5cd2``: both levels linked flat with their extracted parasitics, one
-corner a session, under the functional constraints (``BUFx4_ASAP7_75t_R``
-driving each clock port). Each figure is the rising clock edge at a pin,
-midway between its early and late arrival under the 5% derates; a tile's
-clock pin is read at the first cell on its clock net inside the tile.
+(``scripts/clock_insertion.tcl``) in the release build: both levels linked
+flat with their extracted parasitics, one corner a session, under the
+functional constraints (``BUFx4_ASAP7_75t_R`` driving each clock port). Each
+figure is the rising clock edge at a pin, midway between its early and late
+arrival under the 5% derates; a tile's clock pin is read at the first cell on
+its clock net inside the tile.
 
 .. list-table:: Insertion delay from the clock port (ps)
    :header-rows: 1
@@ -129,29 +123,29 @@ clock pin is read at the first cell on its clock net inside the tile.
      - TT
      - FF
    * - ``core_clk`` to the top's 617 registers
-     - 878.8 to 1039.1, mean 917.2
-     - 647.7 to 778.5, mean 677.0
-     - 513.3 to 627.5, mean 537.9
+     - 895.7 to 1059.6, mean 934.2
+     - 659.0 to 792.3, mean 688.6
+     - 521.9 to 638.0, mean 546.6
    * - ``core_clk`` to the eight tile clock pins
-     - 262.6 to 288.5
-     - 203.1 to 226.6
-     - 169.7 to 191.3
+     - 262.7 to 289.5
+     - 203.2 to 227.6
+     - 169.8 to 192.3
    * - tile clock pin to the tiles' 77,072 registers
      - 465.3 to 599.8, mean 528.7
      - 342.7 to 441.6, mean 388.3
      - 271.3 to 352.7, mean 309.0
    * - ``core_clk`` to the tiles' registers
-     - 727.9 to 888.2, mean 803.4
-     - 545.8 to 668.1, mean 602.4
-     - 441.0 to 543.9, mean 488.7
+     - 728.0 to 889.2, mean 803.6
+     - 545.9 to 669.1, mean 602.6
+     - 441.2 to 544.9, mean 489.0
    * - ``core_clk`` to the eight memory clock pins
-     - 929.8 to 980.1
-     - 695.8 to 731.5
-     - 557.7 to 588.4
+     - 949.1 to 1005.5
+     - 708.8 to 749.3
+     - 567.6 to 600.4
    * - ``ring_clk`` to the head's 326 registers
-     - 176.4 to 202.2, mean 195.6
-     - 127.4 to 146.6, mean 142.1
-     - 100.7 to 116.2, mean 112.8
+     - 176.6 to 202.4, mean 195.8
+     - 127.5 to 146.7, mean 142.2
+     - 100.8 to 116.4, mean 112.8
 
 The Liberty views are written with propagated clocks, so their arcs count from
 the clock ports and already hold these delays.
@@ -281,27 +275,28 @@ hold 400 flops or fewer.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (current RTL)
+   * - Chains
      - ``scan_in`` and ``scan_out`` bits
      - Clock
-     - Lengths measured
+     - Lengths
    * - 25 in tile k
      - 25k to 25k+24
      - ``core_clk``
-     - none yet at 25 chains. The fourth build had 24 chains a tile (bits
-       24k to 24k+23) of 379 or 380 flops, 9,105 flops in all
+     - 385 or 386 flops, 9,634 a tile
    * - 5 of the top
      - 200 to 204
      - ``core_clk``
-     - 116 or 117 flops, 583 in all (bits 192 to 196 in the fourth build)
+     - 117 flops, 585 in all
    * - 3 of the top
      - 205 to 207
      - ``ring_clk``
-     - 100 or 101 flops, 301 in all (bits 197 to 199 in the fourth build)
+     - 100, 100 and 101 flops, 301 in all
 
-The current RTL declares 208 ``scan_in`` and 208 ``scan_out`` bits. The
-fourth build had 200 of each, and its scan shift simulation passed through
-all 200 chains.
+The lengths are those of the flows' stitch reports (``scan_chains.txt`` of
+each level) in the release build. The block has 208 ``scan_in`` and 208
+``scan_out`` bits. ``make scan-sim`` shifted through all 208 chains of the
+release build's final netlists (836 shift cycles, 95,930 bits compared, 0
+mismatching).
 
 Supply
 ------
@@ -450,29 +445,33 @@ pass the neighbouring arrays.
 
 ``make pin-order`` writes the files again from the top's final database into
 ``$(BUILD)/handoff/pins``, and ``make pin-order-check`` fails on any
-difference from ``handoff/pins``. On the sign-off build at ``99d5cd2`` the
+difference from ``handoff/pins``. In the release build the
 written files match the committed ones.
 
 Open items
 ----------
 
-The block is not signed off. On the sign-off build at commit ``99d5cd2``
-(run record *Sign-off build*), these items are open, each with its figure in
-the project's list of open sign-off items:
+The block is not signed off as a whole. In the release build, ``signoff``
+gives SIGNOFF PASS at both levels (also with ``--release``), and these items
+are open, each with its figure in the project's list of open sign-off items:
 
-* Flat timing across both levels misses setup by 18.9 ps at SS on one path,
-  from the head's ``mem_write_reg`` into tile 0's ring input register. The
-  top's sign-off passes it on the tile's views, which carry no derate of the
-  tile's own paths.
+* Flat timing across both levels misses hold by 6.2 ps at FF in both modes,
+  on 251 paths from the tiles' ``pcs_data`` registers to the top's
+  ``pcs{k}_data`` outputs (worst ``u_tile4/pcs_data[204]_reg`` to
+  ``pcs4_data[204]``), against the output budget's minimum of 0 ps. The
+  top's own sign-off on the tile's views reads its worst output hold, from a
+  tile's ``scan_out``, at +12.9 ps. Each output arc of the tile's model is a single table, which at
+  FF gives 371.1 ps for ``pcs_data[204]``, while the tile's fastest path to
+  that pin takes 353.1 ps without derates, so the top reads hold out of the
+  tiles too well. Flat setup passes (+14.8 ps at SS in func, +309.2 ps in
+  shift). Until this closes, the chip must allow for 6.2 ps less hold at the
+  ``pcs{k}_data`` pins than the output budget gives.
 * The tile's utilization is 53.0% against its target of 52%.
 
 Beyond those, the hand-off itself has these gaps:
 
-* The figures of this chapter other than the insertion delays, the pin
-  order and the open items still name the fourth build and have not been
-  read again on the sign-off build.
-* ``make views`` was not run on the sign-off build.
 * The top's GDS holds no memory layout, which the chip must merge.
 * The memory's timing and power rest on its typical-only abstract model, so
   the top's SS and FF models and its IR figures are estimates.
 * The shift mode has no Liberty view, and no capture mode is constrained.
+* The top's views set no slew limit on its inputs.

@@ -9,16 +9,11 @@ memories add a small share that rests on their abstract model. This chapter
 gives the power at TT for the three workloads that the targets name, how it
 divides, and the static IR drop of the two levels.
 
-The figures below come from the fourth build of ``make signoff`` from a clean
-checkout (commit ``02288c5``, run record *make signoff from a clean checkout,
-and the views fix*, section Fourth attempt), except where this paragraph
-names the sign-off build at commit ``99d5cd2`` (run record *Sign-off
-build*). On that build ``make measure-power`` and ``make
-measure-power-split`` read 307.831 mW of standard cells at full load (eight
-tiles 300.620 mW, the top's own cells 7.211 mW), 34.308 mW idle (11.1%) and
-81.570 mW at partial load (26.5%); the top's static drop is 1.232% on VSS and
-0.91% on VDD, the tile's 0.264%, and the sum at 1.25 times full load 1.870%.
-The tables of this chapter have not yet been written again from that build.
+The figures below come from the release build, one ``make signoff`` from a
+clean checkout of commit ``9a2b601`` (run record *Release build at
+9a2b601*): its ``make measure-power``, ``make measure-power-split``, ``make
+measure-sched`` and ``make measure-ir`` steps and the IR checks of its two
+sign-off runs.
 
 Method
 ------
@@ -84,18 +79,18 @@ probability given below.
      - 2,300 words a port, 22% of cycles without a word
      - every frame on every port: FCS flip, bad block type, bad control code
        and truncation with a good or a bad FCS, one or two rules a port
-     - 6,412 to 9,326 ns (2,914 cycles)
+     - 6,413 to 9,326 ns (2,913 cycles)
    * - idle (``test=idle``)
      - all eight, enabled
      - 2,500 words of idle blocks a port, a word in every cycle
      - none, no rule armed
-     - 976 to 3,463 ns (2,487 cycles)
+     - 2,486 ns (2,486 cycles)
    * - partial load (``test=partial``)
      - two, 6 and 7 unless ``+ports=A,B`` names others
      - 2,500 words a port, 22% of cycles without a word
      - every frame: FCS flip and bad block type on the first port, truncation
        with a bad FCS and bad control code on the second
-     - 2,961 to 6,126 ns (3,165 cycles)
+     - 3,164 ns (3,164 cycles)
 
 In the partial-load run the six other ports are disabled through
 ``CTRL.PORT_EN`` before any traffic, so their tiles have closed their root
@@ -106,8 +101,8 @@ ring packet is in flight in any window. Each schedule entry of the full-load
 and partial runs selects 1000 frames, so the memories fetch only a few times
 in a run.
 
-Every run annotated all of the pins that the check counts (191,801 in the
-tile, 57,019 in the top) from the simulation, against the check's floor of
+Every run annotated all of the pins that the check counts (194,503 in the
+tile, 60,990 in the top) from the simulation, against the check's floor of
 95%. These shares are the ``annotated`` item of the power check in each run's
 report, and the list of pins without activity was empty in all seven runs.
 
@@ -129,128 +124,130 @@ Standard-cell power at TT in mW, as printed by ``make measure-power-split``:
      - Total
    * - full load
      - one tile
-     - 11.805
-     - 13.609
+     - 12.454
+     - 14.605
      - 0.251
-     - 10.525
-     - 0.070
-     - 36.259
+     - 10.197
+     - 0.071
+     - 37.578
    * - full load
      - eight tiles
-     - 94.437
-     - 108.869
-     - 2.004
-     - 84.199
-     - 0.563
-     - 290.072
+     - 99.633
+     - 116.839
+     - 2.007
+     - 81.576
+     - 0.564
+     - 300.620
    * - full load
      - top's own cells
-     - 0.973
-     - 0.097
+     - 1.000
+     - 0.109
      - 0.011
-     - 6.245
-     - 0.027
-     - 7.353
+     - 6.302
+     - 0.023
+     - 7.446
    * - full load
      - whole design
-     - 95.410
-     - 108.966
-     - 2.015
-     - 90.444
-     - 0.590
-     - 297.426
+     - 100.633
+     - 116.948
+     - 2.018
+     - 87.878
+     - 0.587
+     - 308.066
    * - idle
      - one tile
-     - 1.714
-     - 0.854
-     - 0.056
+     - 2.485
+     - 1.515
+     - 0.057
      - 0.000
-     - 0.089
-     - 2.713
+     - 0.087
+     - 4.145
    * - idle
      - eight tiles
-     - 13.710
-     - 6.834
-     - 0.448
+     - 19.882
+     - 12.124
+     - 0.458
      - 0.000
-     - 0.714
-     - 21.705
+     - 0.699
+     - 33.163
    * - idle
      - top's own cells
-     - 0.972
-     - 0.096
+     - 0.999
+     - 0.108
      - 0.011
      - 0.003
-     - 0.040
-     - 1.122
+     - 0.032
+     - 1.153
    * - idle
      - whole design
-     - 14.682
-     - 6.931
-     - 0.459
+     - 20.881
+     - 12.232
+     - 0.469
      - 0.003
-     - 0.753
-     - 22.827
+     - 0.731
+     - 34.316
    * - partial load
      - one loaded tile
-     - 11.915
-     - 13.746
+     - 12.564
+     - 14.739
      - 0.254
-     - 10.586
-     - 0.070
-     - 36.571
+     - 10.261
+     - 0.071
+     - 37.888
    * - partial load
      - one disabled tile
-     - 0.365
-     - 0.038
+     - 0.389
+     - 0.037
      - 0.015
      - 0.000
-     - 0.088
-     - 0.507
+     - 0.089
+     - 0.530
    * - partial load
      - two loaded and six disabled tiles
-     - 26.022
-     - 27.721
-     - 0.597
-     - 21.173
-     - 0.671
-     - 76.184
+     - 27.460
+     - 29.702
+     - 0.598
+     - 20.522
+     - 0.674
+     - 78.956
    * - partial load
      - top's own cells
-     - 0.973
-     - 0.097
+     - 0.999
+     - 0.109
      - 0.011
-     - 1.413
-     - 0.037
-     - 2.530
+     - 1.452
+     - 0.030
+     - 2.601
    * - partial load
      - whole design
-     - 26.995
-     - 27.817
-     - 0.608
-     - 22.586
-     - 0.708
-     - 78.714
+     - 28.459
+     - 29.811
+     - 0.609
+     - 21.974
+     - 0.704
+     - 81.557
 
-At full load the registers take 37% of the whole and the clock tree 32%. The
-tile's clock tree draws nearly as much as its registers, because its 2,297
-clock buffers and inverters drive the clock pins of 9,105 flops across the
-whole outline. Of the top's 6.245 mW of other logic, 5.465 mW is its port
-buffers on the generator and PCS buses and 0.778 mW the hold buffers of its
-ECO.
+At full load the registers take 38% of the whole and the clock tree 33%. The
+tile's clock tree draws nearly as much as its registers, because its 2,500
+clock cells drive the clock pins of 9,634 flops across the whole outline. The
+top's 6.302 mW of other logic is mostly its port buffers on the generator and
+PCS buses and the hold buffers of its ECO; this build did not divide it
+further.
 
-In the idle run the tile's data path is held by its gates, and nearly two
-thirds of the idle power is the clock tree above them, which toggles in every
-cycle. The tile's other logic draws 4 nW, because the idle blocks do not
-change. The top's own power hardly moves between the workloads, apart
-from its port buffers, since its clock trees to the tiles, memories and
-registers are not gated.
+In the idle run the tile's data path behind S0 is held by its gates, and
+three fifths of the idle power is the clock tree, which toggles in every
+cycle. The tile's other logic draws under 0.5 uW, because the idle blocks do
+not change. The idle tile draws 4.145 mW, against 2.713 mW in the build before
+the generator input register was added; that register takes a word in every
+cycle, but its share of the rise was not measured apart. The top's own power
+hardly moves between the workloads, apart from its port buffers, since its
+clock trees to the tiles, memories and registers are not gated.
 
-A disabled tile draws 0.507 mW, 1.4% of a loaded one. What remains is the
+A disabled tile draws 0.530 mW, 1.4% of a loaded one. What remains is the
 clock tree above its root gate, its ungated branch (ring node, feedthrough
 registers, counters) and its leakage, which is a sixth of the figure.
 
-The partial run's loaded tile draws 0.9% more than the tile of the full-load
+The partial run's loaded tile draws 0.8% more than the tile of the full-load
 run, so the loaded ports of the partial run carry about the same load as the
 full-load run's ports. The tile's loaded run takes ports 0 and 1, and the
 top's partial run ports 6 and 7.
@@ -267,8 +264,8 @@ Shares of full load
      - Whole design
    * - idle
      - 18%
-     - 7.5%
-     - 7.7%
+     - 11.0%
+     - 11.1%
    * - partial load
      - 30%
      - 26.3%
@@ -276,7 +273,7 @@ Shares of full load
 
 Both targets are met. The specification's estimates were 9% idle and 27%
 partial load, on a full load of 180 mW. The full load measured here is
-297.4 mW of standard cells, because each tile draws 36.3 mW against the
+308.1 mW of standard cells, because each tile draws 37.6 mW against the
 estimate of 21.5 mW.
 
 Schedule memories
@@ -296,10 +293,10 @@ the RTL with a monitor on each memory's chip enable.
      - Enabled cycles of each memory
      - Power of the eight memories (estimate)
    * - idle
-     - 0 of 4,116 (whole run)
+     - 0 of 4,117 (whole run)
      - 0.400 mW
    * - full load
-     - 1 of 3,019 cycles with traffic (memories 0 to 4) and 2 of 3,019
+     - 1 of 3,021 cycles with traffic (memories 0 to 4) and 2 of 3,021
        (memories 5 to 7)
      - 0.407 mW
    * - partial load
@@ -333,26 +330,23 @@ shapes of each net on M6, the top's bump pins on M9).
      - VSS drop
      - Limit
    * - ``fei_tile``
-     - 36.26 mW (its full-load run)
-     - 0.258% (1.80 mV)
-     - 0.250% (1.75 mV)
+     - 37.58 mW (its full-load run)
+     - 0.262% (1.83 mV)
+     - 0.264% (1.85 mV)
      - 0.4%
    * - ``fei_top``
-     - 320 mW (its own cells 7.35 mW, each tile 36.26 mW, each memory
+     - 330.6 mW (its own cells 7.45 mW, each tile 37.58 mW, each memory
        2.82 mW by its Liberty), an estimate
-     - 0.874% (6.12 mV)
-     - 2.286% (16.0 mV)
+     - 0.918% (6.43 mV)
+     - 1.246% (8.72 mV)
      - 2.0%
 
-In the tile the worst drop on both rails sits in the middle of the outline,
-at the clock buffers ``clkbuf_0_datapath.g_stage[5].u_stage.plan_clk``
-(41.58, 126.09 um, VDD) and ``clkbuf_leaf_12_datapath.clk`` (42.66, 125.82 um,
-VSS), in the band of the CRC network. In the top the worst VDD drop is at the
-clock buffer of memory 6 (``clock_u_ram6_u_macro``, 87.885, 110.97 um) in the
-top region, and the worst VSS drop at the hold buffer ``hold10746``
-(331.533, 6.48 um) in the south band under tile 2, where the ECO placed
-2,854 hold buffers on the generator inputs. The top's VSS drop misses its
-share.
+In the tile the worst drop sits in the middle of the outline, at the clock
+buffers ``clkbuf_0_datapath.g_stage[3].u_stage.g_lane[2].lane_clk`` (30.51,
+134.19 um, VDD) and ``clkbuf_0_datapath.u_apply.plan_clk`` (38.664, 137.16 um,
+VSS). In the top the worst drop on both rails is at the clock root's delay
+buffer ``delaybuf_8_core_clk`` (76.356, 68.31 um on VDD, 68.58 um on VSS) in
+the top region, west of the tiles. Both levels meet their shares.
 
 The limit is 3% at 1.25 times full-load power, shared as 0.4% for the tile and
 2.0% for the top at full load, since the drops of the two levels add.
@@ -366,20 +360,20 @@ Static drop scales with current, so the sum at 1.25 times full load is:
      - At 1.25 times full load
      - Limit
    * - VDD
-     - 1.132%
-     - 1.415%
+     - 1.180%
+     - 1.475%
      - 3%
    * - VSS
-     - 2.536%
-     - 3.170%
+     - 1.510%
+     - 1.888%
      - 3%
    * - worse rail of each level (``make measure-ir``)
-     - 2.544%
-     - 3.180%
+     - 1.510%
+     - 1.888%
      - 3%
 
-The sum misses the limit on VSS. ``make measure-ir`` adds the worse rail of
-each level, which bounds the sum on either rail, and reads 3.180%. The top's
+The sum meets the limit. ``make measure-ir`` adds the worse rail of each
+level, which bounds the sum on either rail, and reads 1.888%. The top's
 analysis takes each memory at 2.82 mW, above the 2 mW that the specification
 gives a memory enabled in every cycle, so the memories' share of the top's
 drop is pessimistic. Both top figures rest on the memory's typical-only

@@ -318,3 +318,33 @@ given once the design is routed.
      - 0
      -
      - The tile's timing views against flat timing
+   * - release-9a2b601
+     - fei_tile
+     - final, sign-off PASS (also with ``--release``)
+     - +14.5
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 8,889
+     - Release build at 9a2b601
+   * - release-9a2b601
+     - fei_top
+     - final, sign-off PASS (also with ``--release``)
+     - +35.1
+     - 0.0
+     - +0.1
+     - 0
+     - 0
+     - 2,209
+     - Release build at 9a2b601
+   * - release-9a2b601
+     - both, flat
+     - final, ``make flat-timing``
+     - +14.8
+     - 0.0
+     - -6.2
+     - 0
+     - 0
+     -
+     - Release build at 9a2b601

@@ -9,55 +9,62 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![routed strip, commit 99d5cd2, one colour a metal layer](runs/img/fei_top_route.png)
+![routed strip, release build at 9a2b601, one colour a metal layer](runs/img/fei_top_route.png)
 
 ## Status
 
-Both levels were built from the sources to GDS by `make signoff` at commit
-`99d5cd2` (run record *Sign-off build at 99d5cd2*, which says
-how the clone that ran it was brought to that commit and which steps were
-run outside it). `signoff` gives **SIGNOFF PASS fei_tile** (inside `make
-signoff`) and **SIGNOFF PASS fei_top** (a whole run of `signoff --record` on
-the same build, with the open-item list of commit `e089deb`, whose other
-files equal `99d5cd2`'s; the run inside `make signoff` was stopped before
-drc, failing only on open-item rows that no longer failed). Every
-measurement passes but the tile's utilization.
+The release build is one `make signoff` from a clean checkout of commit
+`9a2b601` (run record *Release build at 9a2b601*). `signoff` gives
+**SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and `signoff run
+--release` gives SIGNOFF PASS at both levels too. The reset and scan shift
+simulations, the views, the pin order check and every measurement but the
+tile's utilization pass.
 
 The design as a whole is **not signed off**: flat timing across both levels
-misses setup by 18.9 ps at SS on one path, from the head's `mem_write_reg`
-into tile 0's ring input register. The tile's views carry no on-chip
-variation derate of the tile's own paths, so the top's sign-off reads that
-path about 45 ps better than flat timing does (an estimate from the path's
-delays). Flat hold passes in both modes (+2.2 ps at FF).
+misses hold by 6.2 ps at FF, in both modes, on 251 paths from the tiles'
+`pcs_data` registers to the top's `pcs{k}_data` outputs. The tile's timing
+model gives each output one arc at its slow path's delay, so the top's own
+sign-off reads hold out of the tiles about 18 ps too well. Flat setup now
+passes (+14.8 ps at SS), closed at its cause in this build: the tile's views
+carry the tile's derates and input slew on their input arcs.
 
-Closed at their cause in this build: the top's VSS drop (2.324% to 1.232%:
-the bands' edge VSS rails had no vias to their straps), the top's last hold
-and slew misses (the ECO's order and hold mending), the tile's routed setup
-(a setup repair after the ECO's hold repair), the top's routed setup
-(-39.6 ps, fixed by an SLVT swap on the routed wires) and flat setup into
-the tiles' scan inputs (the scan inputs' window).
-
-Open, each in `signoff/pending`: flat setup (above) and the tile's
+Open, each in `signoff/pending`: flat hold (above) and the tile's
 utilization (53.0% against 52%).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff` bench, `99d5cd2` |
-| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `99d5cd2` |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized, 56,348 placed | `make signoff` at `99d5cd2` |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 18,949 placed | `make signoff` at `99d5cd2` |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile in `make signoff` at `99d5cd2` |
-| Setup and hold, top, both modes, SS and FF | no negative slack | setup +47.8 ps at SS, hold +2.7 ps at FF on the tiles' views, SIGNOFF PASS; flat: setup -18.9 ps at SS in func (1 path), +319.9 ps in shift; hold +2.2 ps at FF in both modes | `signoff` of the top and `make flat-timing` on the build at `99d5cd2` (shift at `c673825`) |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.23% on VSS (0.91% VDD); sum 1.870% at 1.25 times full load | `signoff` and `make measure-ir` at `99d5cd2` |
-| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power` at `99d5cd2` |
-| Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power` at `99d5cd2` |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating` at `99d5cd2` |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched` at `99d5cd2` |
-| SLVT cells | at most 28% per level | tile 4.01%, top 2.04% | `make measure-slvt` at `99d5cd2` |
-| Tile utilization | 52% | 53.0% | `make measure-utilization` at `99d5cd2` |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels` at `99d5cd2` |
-| Mutants caught | 85% of 30, 70% of 20 control | pass at both levels (survivors in run record *Mutants and coverage*) | `signoff` at `99d5cd2` |
-| Coverage of the RTL by the bench | 90% of lines and branches | pass at both levels | `signoff` at `99d5cd2` |
+| Throughput | 100% of words | 100% | `signoff` bench, release build `9a2b601` |
+| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `9a2b601` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `9a2b601` |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 19,894 placed with port, clock and hold buffers | `make signoff` at `9a2b601` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `9a2b601` |
+| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +35.1 ps at SS, hold +0.08 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +309.2 ps (shift), **hold -6.2 ps at FF in both modes (251 paths)** | `signoff` of the top and `make flat-timing`, `9a2b601` |
+| Port skew | at most 50 ps | tile 47.6 ps, top 30.5 ps at SS | `signoff`, `9a2b601` |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.246% on VSS (0.918% VDD); sum 1.888% at 1.25 times full load | `signoff` and `make measure-ir`, `9a2b601` |
+| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `9a2b601` |
+| Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power`, `9a2b601` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `9a2b601` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `9a2b601` |
+| SLVT cells | at most 28% per level | tile 4.01%, top 1.92% | `make measure-slvt`, `9a2b601` |
+| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `9a2b601` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `9a2b601` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 90%, top 90% and 100% (survivors in run record *Mutants and coverage*) | `signoff`, `9a2b601` |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 99.4%, top 100% and 99.3% | `signoff`, `9a2b601` |
+
+## Release 1.0
+
+Tag `v1.0` marks the commit that records the release build. The build ran
+at `9a2b601`, and the files that it reads (RTL, bench, constraints, flow,
+sign-off configuration, scripts and the committed pin order) are the same at
+the tag; the commits between change only documents, run records, the figures
+in `runs/signoff.csv` and the project's own rows of `signoff/pending`.
+Signed off by `signoff`: each level alone, with the tiles timed on their
+views at the top. Not signed off: the design flat across both levels (hold
+-6.2 ps at FF out of the tiles) and the tile's utilization target (53.0%).
+Both stay listed with their figures and causes in `signoff/pending`, in the
+integration notes (Monreale-FEI integration notes, Open items) and in the
+run record. The hand-off views are build products of `make views` and are
+not committed.
 
 ## Layout of the repository
 
