@@ -113,11 +113,11 @@ TILE_VIEW_STAGE ?= final
 TILE_VIEW_DB := $(TILE)/$(TILE_VIEW_STAGE).odb
 
 tile-views: tile-$(TILE_VIEW_STAGE)
-	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,views_ss,$(TILE)/views/fei_tile_ss.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl flow/scripts/views_arcs.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE_VIEW_DB),) SDC=constraints/fei_tile.func.sdc CORNER=ss $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,views_tt,$(TILE)/views/fei_tile_tt.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl flow/scripts/views_arcs.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE_VIEW_DB),) SDC=constraints/fei_tile.func.sdc CORNER=tt $(OPENROAD_RUN) flow/fei_tile/views.tcl)
-	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,views_ff,$(TILE)/views/fei_tile_ff.lib,$(TILE_VIEW_DB) flow/fei_tile/views.tcl flow/scripts/views_arcs.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE_VIEW_DB),) SDC=constraints/fei_tile.func.sdc CORNER=ff $(OPENROAD_RUN) flow/fei_tile/views.tcl)
 
 # top, with the tile as a hardened macro

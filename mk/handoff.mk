@@ -67,6 +67,17 @@ that input's worst slack. The tile's setup arcs are taken at an input slew of
 max_transition 100. The top's inputs are taken with a sharp edge and carry no
 slew limit.
 
+write_timing_model gives each output one clocked arc, from max analysis,
+which the parent's hold check would read at min too. Min analysis takes the
+lower end of each cell input's capacitance range, so a level's fastest path
+to an output is shorter than that arc. Each view therefore gives every
+clocked output a second arc, whose delay and transition tables are lowered
+by that output's gap between max and min arrival and slew, measured at each
+of the table's loads without derates. The second arc carries a when
+condition on its clock pin, which is high at every edge it launches from;
+the condition only keeps the two arcs apart in the timer, whose max analysis
+then takes the first and whose min analysis takes the second.
+
 The top's Liberty is written in the functional mode, from fei_top.model.sdc
 (fei_top.func.sdc without set_driving_cell). scan_en and test_mode are held
 at 0 there and have no arcs, and the shift mode has no Liberty view. The

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/../scripts/views_arcs.tcl
 
 # one corner a session, or the fast view picks up the slow clock-to-output
 set corner [flow_env CORNER]
@@ -131,6 +132,13 @@ dict for {name deltas} $corrections {
 }
 puts [format "views: derates and %.0f ps input slew on %d arcs of %d inputs, setup up to %.1f ps, hold up to %.1f ps" \
   $tile_input_slew $derated_arcs [dict size $corrections] $worst_setup $worst_hold]
+
+# each clocked output gets a min-delay arc beside the model's max-delay arc
+lassign [add_min_delay_arcs $lib_text] lib_text min_arcs worst_gap
+if {$min_arcs == 0} {
+  stage_fail "views: no output took a min-delay arc"
+}
+puts [format "views: min-delay arcs on %d outputs, up to %.1f ps below the max-delay arcs" $min_arcs $worst_gap]
 
 if {$clock_loads > 64} {
   foreach type {min_clock_tree_path max_clock_tree_path} {

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../scripts/common.tcl
+source [file dirname [info script]]/../scripts/views_arcs.tcl
 
 # one corner a session, or the fast view picks up the slow clock-to-output
 set corner [flow_env CORNER]
@@ -83,6 +84,13 @@ if {$derated_arcs == 0} {
   stage_fail "views: no setup or hold arc took the derates"
 }
 puts "views: derates on $derated_arcs arcs of [dict size $corrections] inputs"
+
+# each clocked output gets a min-delay arc beside the model's max-delay arc
+lassign [add_min_delay_arcs $lib_text] lib_text min_arcs worst_gap
+if {$min_arcs == 0} {
+  stage_fail "views: no output took a min-delay arc"
+}
+puts [format "views: min-delay arcs on %d outputs, up to %.1f ps below the max-delay arcs" $min_arcs $worst_gap]
 set file [open $lib.partial w]
 puts -nonewline $file $lib_text
 close $file
