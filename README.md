@@ -74,7 +74,7 @@ not committed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, the memory's simulation model, reset and scan simulations |
 | `model/` | reference model and the generator of the directed cases |
-| `tests/` | model and measurement self-tests and their cases |
+| `tests/` | self-tests of the model, the measurements and the views' arcs, and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `scripts/` | CI, sign-off driver, simulations, flat timing and measurements |
@@ -95,9 +95,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's and the measurements' self-tests, the four-state reset
-simulation, `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the tile flow through placement with the floorplan check, and
+It runs the self-tests of the model, the measurements and the views' min-delay
+arcs, the four-state reset simulation,
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement with the floorplan check, and
 `signoff run --early` on the placed tile and on the top's netlist.
 
 `make signoff` builds both levels from a clean checkout to GDS (the tile
