@@ -64,8 +64,8 @@ Each timing model is scalar and written without derates, so the views add
 their level's derates to each input's setup and hold arcs, as the change in
 that input's worst slack. The tile's setup arcs are taken at an input slew of
 100 ps and its hold arcs at a sharp edge, and each of its data inputs carries
-max_transition 100. The top's inputs are taken with a sharp edge and carry no
-slew limit.
+max_transition 100. The top's inputs are taken the same way and carry the
+same limit, which the chip's nets into the top must meet.
 
 write_timing_model gives each output one clocked arc, from max analysis,
 which the parent's hold check would read at min too. Min analysis takes the

@@ -69,21 +69,26 @@ if {![regexp {timing_type\s*:\s*setup_rising} $lib_text]} {
   stage_fail "views: $lib.partial has no setup arcs"
 }
 
-# the top's own derates on its inputs' setup and hold arcs (see
-# derate_corrections); the slews at the top's inputs are the chip's, so the
-# view takes a sharp edge and sets no slew limit
+# the top's own derates and the slew limit of its inputs on each input's
+# setup and hold arcs (see derate_corrections), as in the tile's views: the
+# chip may bring up to $top_input_slew ps to any data input, the setup arcs
+# are taken at that slew and the hold arcs at a sharp edge, and each data
+# input carries it as its limit
+set top_input_slew 100
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {core_clk ring_clk}} {
     lappend data_inputs $port
   }
 }
-set corrections [derate_corrections $data_inputs [derate_lines $sdc] 0]
-lassign [apply_derate_corrections $lib_text $corrections 0 {}] lib_text derated_arcs
-if {$derated_arcs == 0} {
-  stage_fail "views: no setup or hold arc took the derates"
+set corrections [derate_corrections $data_inputs [derate_lines $sdc] $top_input_slew]
+lassign [apply_derate_corrections $lib_text $corrections $top_input_slew \
+  [lmap port $data_inputs {get_full_name $port}]] lib_text derated_arcs limited
+if {$derated_arcs == 0 || $limited != [llength $data_inputs]} {
+  stage_fail "views: $derated_arcs arcs took the derates, $limited inputs the slew limit"
 }
-puts "views: derates on $derated_arcs arcs of [dict size $corrections] inputs"
+puts [format "views: derates and %.0f ps input slew on %d arcs of %d inputs" \
+  $top_input_slew $derated_arcs [dict size $corrections]]
 
 # each clocked output gets a min-delay arc beside the model's max-delay arc
 lassign [add_min_delay_arcs $lib_text] lib_text min_arcs worst_gap
