@@ -131,3 +131,22 @@ if {$count > 0} {
   }
 }
 puts "eco clock: $eco_added delay buffers added, $eco_removed taken off"
+
+# hold guard at the memories
+# The ECO routes the whole level again after its repair, and the memories'
+# input paths read hold worse on the new wires than on the estimates that the
+# repair works on: in the top built at commit baed041 the repair left
+# u_ram4's address pins at +8.0 ps at FF and the routed level read them at
+# -2.5 ps, the worst of the level, with the other memory pins next (+1.6 to
+# +4.4 ps) and every other endpoint at +7.8 ps or more. The repair therefore
+# reads each memory's clock pin with 12 ps more hold uncertainty, so that it
+# takes the memory pins to 20 ps. The guard holds for the rest of the session:
+# the ECO's own report after the route reads the memory pins 12 ps tighter
+# than sign-off, while the later stages and sign-off read the SDC alone.
+set eco_memory_guard 12
+set eco_memory_clocks [get_pins -quiet u_ram*.u_macro/clk]
+if {[llength $eco_memory_clocks] != 8} {
+  stage_fail "eco clock: [llength $eco_memory_clocks] memory clock pins, not 8"
+}
+set_clock_uncertainty -hold [expr {10 + $eco_memory_guard}] $eco_memory_clocks
+puts "eco clock: hold guard of $eco_memory_guard ps at [llength $eco_memory_clocks] memory clock pins"
