@@ -195,19 +195,18 @@ The findings whose test is a layout run were checked in the first full pass.
        +67.8 ps), and the routed tile's worst setup paths are port paths.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
-     - Open. In the release build at ``9a2b601`` (run record *Release
-       build at 9a2b601*), both levels pass sign-off, and flat timing across
-       both passes setup (+14.8 ps at SS) but misses hold at FF by 6.2 ps on
-       251 paths from the tiles' ``pcs_data`` registers to the top's
-       ``pcs{k}_data`` outputs. The tile's timing model gives each output a
-       single arc at the slow path's delay (371.1 ps at FF for
-       ``pcs_data[204]``, whose fastest path takes 353.1 ps), so the top
-       reads hold out of the tiles too well. Earlier builds: flat setup
-       -18.9 ps into tile 0's ring input (closed by the views' derates),
-       -10.0 ps into tile 7's scan inputs (closed by the scan inputs'
-       window), -40.3 ps into the tiles' generator inputs (closed by the
-       input register).
-     - ``make flat-timing`` in the release build
+     - Holds. In the build at ``f780225`` (run record *Min-delay arcs in
+       the timing views*), both levels pass sign-off and flat timing across
+       both passes in both modes (setup +14.8 ps at SS, hold +0.5 ps at FF;
+       tile to top +10.2 ps). The release build at ``9a2b601`` had missed
+       hold at FF by 6.2 ps on 251 paths out of the tiles' ``pcs_data``
+       registers, because the tile's model gave each output one arc from max
+       analysis; the views now carry a min-delay arc beside it. Earlier
+       builds: flat setup -18.9 ps into tile 0's ring input (closed by the
+       views' derates), -10.0 ps into tile 7's scan inputs (closed by the
+       scan inputs' window), -40.3 ps into the tiles' generator inputs
+       (closed by the input register).
+     - ``make flat-timing`` in the build at ``f780225``
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

@@ -9,8 +9,12 @@ north edge. The host's register ring, the resets and the test ports enter at
 the west end. This chapter gives what the chip needs to place, clock, supply
 and connect the block.
 
-The figures come from the release build, one ``make signoff`` from a clean
-checkout of commit ``9a2b601`` (run record *Release build at 9a2b601*).
+The figures come from the build at commit ``f780225`` (run record *Min-delay
+arcs in the timing views*): one ``make signoff`` in the folder of the release
+build of ``9a2b601`` (run record *Release build at 9a2b601*), which took the
+tile's stages from that build, their inputs unchanged, and built the top again
+on the tile's new views. Outline, pins, supply and scan chains are those of
+the release build.
 
 Outline and placement
 ---------------------
@@ -108,7 +112,8 @@ Clocks
      - the ring side of the head only
 
 The insertion delays below were written by ``make insertion``
-(``scripts/clock_insertion.tcl``) in the release build: both levels linked
+(``scripts/clock_insertion.tcl``) in the build at ``f780225`` (run record
+*Min-delay arcs in the timing views*): both levels linked
 flat with their extracted parasitics, one corner a session, under the
 functional constraints (``BUFx4_ASAP7_75t_R`` driving each clock port). Each
 figure is the rising clock edge at a pin, midway between its early and late
@@ -123,29 +128,29 @@ its clock net inside the tile.
      - TT
      - FF
    * - ``core_clk`` to the top's 617 registers
-     - 895.7 to 1059.6, mean 934.2
-     - 659.0 to 792.3, mean 688.6
-     - 521.9 to 638.0, mean 546.6
+     - 896.5 to 1056.1, mean 934.3
+     - 660.0 to 789.2, mean 688.7
+     - 522.7 to 635.0, mean 546.6
    * - ``core_clk`` to the eight tile clock pins
-     - 262.7 to 289.5
-     - 203.2 to 227.6
+     - 262.7 to 289.6
+     - 203.2 to 227.7
      - 169.8 to 192.3
    * - tile clock pin to the tiles' 77,072 registers
      - 465.3 to 599.8, mean 528.7
      - 342.7 to 441.6, mean 388.3
      - 271.3 to 352.7, mean 309.0
    * - ``core_clk`` to the tiles' registers
-     - 728.0 to 889.2, mean 803.6
-     - 545.9 to 669.1, mean 602.6
-     - 441.2 to 544.9, mean 489.0
+     - 728.0 to 889.3, mean 803.7
+     - 545.9 to 669.2, mean 602.7
+     - 441.2 to 545.0, mean 489.0
    * - ``core_clk`` to the eight memory clock pins
-     - 949.1 to 1005.5
-     - 708.8 to 749.3
-     - 567.6 to 600.4
+     - 923.9 to 1004.2
+     - 686.4 to 748.0
+     - 547.8 to 599.0
    * - ``ring_clk`` to the head's 326 registers
-     - 176.6 to 202.4, mean 195.8
-     - 127.5 to 146.7, mean 142.2
-     - 100.8 to 116.4, mean 112.8
+     - 176.5 to 202.4, mean 195.7
+     - 127.4 to 146.7, mean 142.1
+     - 100.8 to 116.3, mean 112.8
 
 The Liberty views are written with propagated clocks, so their arcs count from
 the clock ports and already hold these delays.
@@ -293,9 +298,9 @@ hold 400 flops or fewer.
      - 100, 100 and 101 flops, 301 in all
 
 The lengths are those of the flows' stitch reports (``scan_chains.txt`` of
-each level) in the release build. The block has 208 ``scan_in`` and 208
+each level), the same in both builds. The block has 208 ``scan_in`` and 208
 ``scan_out`` bits. ``make scan-sim`` shifted through all 208 chains of the
-release build's final netlists (836 shift cycles, 95,930 bits compared, 0
+final netlists of the build at ``f780225`` (836 shift cycles, 95,930 bits compared, 0
 mismatching).
 
 Supply
@@ -417,10 +422,21 @@ their level's 5% derates (and the memory's 10%) to the setup and hold arcs of
 each input, as the change in that input's worst slack. The tile's setup arcs
 are taken at an input slew of 100 ps and its hold arcs at a sharp edge, and
 each data input of the tile's Liberty carries ``max_transition : 100`` (the
-specification, section Timing budgets). The top's views set no slew limit and
-take every input with a sharp edge, so the chip must allow for the slew at
-the top's inputs. The delay arcs carry no derate of their own level, and the
-chip applies its own. ``notes.txt`` in the views folder says the same.
+specification, section Timing budgets). The top's views are taken the same
+way, and each data input of the top's Liberty carries the same limit, which
+the chip's nets into the top must meet. The delay arcs carry no derate of
+their own level, and the chip applies its own.
+
+``write_timing_model`` gives each output one clocked arc, taken from max
+analysis. Min analysis takes the lower end of each cell input's capacitance
+range, so a level's fastest path to an output is shorter than that arc (the
+tile's ``pcs_data[204]`` reaches its pin 17.8 ps sooner at FF). Each view
+therefore gives every clocked output a second arc, lowered by that output's
+gap between max and min arrival and slew at each of the table's loads, with a
+``when`` condition on its clock pin that only keeps the two arcs apart: a
+timer takes the first for setup and the second for hold. The gap reaches
+18.8 ps at FF, 25.8 ps at TT and 38.6 ps at SS on the tile, and 26.7, 35.4
+and 50.5 ps on the top. ``notes.txt`` in the views folder says the same.
 
 Pin order
 ---------
@@ -445,28 +461,20 @@ pass the neighbouring arrays.
 
 ``make pin-order`` writes the files again from the top's final database into
 ``$(BUILD)/handoff/pins``, and ``make pin-order-check`` fails on any
-difference from ``handoff/pins``. In the release build the
-written files match the committed ones.
+difference from ``handoff/pins``. In the build at ``f780225`` the written
+files match the committed ones.
 
 Open items
 ----------
 
-The block is not signed off as a whole. In the release build, ``signoff``
-gives SIGNOFF PASS at both levels (also with ``--release``), and these items
-are open, each with its figure in the project's list of open sign-off items:
+In the build at ``f780225``, ``signoff`` gives SIGNOFF PASS at both levels,
+and flat timing across both levels passes in both modes at SS and FF (setup
++14.8 ps at SS, hold +0.5 ps at FF). ``signoff run --release`` was not run on
+that build. One item is open, with its figure in the project's list of open
+sign-off items:
 
-* Flat timing across both levels misses hold by 6.2 ps at FF in both modes,
-  on 251 paths from the tiles' ``pcs_data`` registers to the top's
-  ``pcs{k}_data`` outputs (worst ``u_tile4/pcs_data[204]_reg`` to
-  ``pcs4_data[204]``), against the output budget's minimum of 0 ps. The
-  top's own sign-off on the tile's views reads its worst output hold, from a
-  tile's ``scan_out``, at +12.9 ps. Each output arc of the tile's model is a single table, which at
-  FF gives 371.1 ps for ``pcs_data[204]``, while the tile's fastest path to
-  that pin takes 353.1 ps without derates, so the top reads hold out of the
-  tiles too well. Flat setup passes (+14.8 ps at SS in func, +309.2 ps in
-  shift). Until this closes, the chip must allow for 6.2 ps less hold at the
-  ``pcs{k}_data`` pins than the output budget gives.
-* The tile's utilization is 53.0% against its target of 52%.
+* The tile's utilization is 53.0% against its target of 52% (run record
+  *Tile utilization: three attempts*).
 
 Beyond those, the hand-off itself has these gaps:
 
@@ -474,4 +482,5 @@ Beyond those, the hand-off itself has these gaps:
 * The memory's timing and power rest on its typical-only abstract model, so
   the top's SS and FF models and its IR figures are estimates.
 * The shift mode has no Liberty view, and no capture mode is constrained.
-* The top's views set no slew limit on its inputs.
+* The top's worst hold is +0.5 ps at FF, in its own sign-off and flat, from
+  ``u_head.scratch[23]_reg`` to ``mem_wdata[55]_reg``.

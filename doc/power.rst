@@ -9,6 +9,12 @@ memories add a small share that rests on their abstract model. This chapter
 gives the power at TT for the three workloads that the targets name, how it
 divides, and the static IR drop of the two levels.
 
+The build at ``f780225`` (run record *Min-delay arcs in the timing views*),
+whose top carries the hold buffers that the tiles' min-delay arcs asked for,
+gave 332.2 mW for the top at TT in its sign-off, idle power 11.1% and partial
+power 26.4% of full load, and an IR sum of 1.873% at 1.25 times full load.
+The tables below were not written again from it.
+
 The figures below come from the release build, one ``make signoff`` from a
 clean checkout of commit ``9a2b601`` (run record *Release build at
 9a2b601*): its ``make measure-power``, ``make measure-power-split``, ``make

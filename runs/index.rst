@@ -348,3 +348,63 @@ given once the design is routed.
      - 0
      -
      - Release build at 9a2b601
+   * - cts-attempts-18b4e32
+     - fei_tile
+     - tree stage, three attempts at utilization (no dummy loads; delay cells for hold; ``BUFx12`` trunks)
+     - +4.0, -2.0, +10.1
+     - 0.0, -12.7, 0.0
+     - +7.7, +2.3, +8.0
+     -
+     -
+     - 8,883, 8,869, 8,893 with taps (release build: 8,905)
+     - Tile utilization: three attempts
+   * - minarcs-e674fd5
+     - fei_top
+     - final on the min-delay views, sign-off FAIL on hold alone
+     - +18.1
+     - 0.0
+     - -2.5
+     - 0
+     - 0
+     - 2,712
+     - Min-delay arcs in the timing views
+   * - minarcs-e674fd5
+     - both, flat
+     - final, ``make flat-timing``
+     - +14.8
+     - 0.0
+     - -2.5
+     - 0
+     - 0
+     -
+     - Min-delay arcs in the timing views
+   * - build-f780225
+     - fei_tile
+     - final, sign-off PASS (the release build's tile)
+     - +14.5
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 8,889
+     - Min-delay arcs in the timing views
+   * - build-f780225
+     - fei_top
+     - final, sign-off PASS
+     - +18.8
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 2,713
+     - Min-delay arcs in the timing views
+   * - build-f780225
+     - both, flat
+     - final, ``make flat-timing``, passes
+     - +14.8
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     -
+     - Min-delay arcs in the timing views

@@ -9,62 +9,63 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![routed strip, release build at 9a2b601, one colour a metal layer](runs/img/fei_top_route.png)
+![routed strip, build at f780225, one colour a metal layer](runs/img/fei_top_route.png)
 
 ## Status
 
-The release build is one `make signoff` from a clean checkout of commit
-`9a2b601` (run record *Release build at 9a2b601*). `signoff` gives
-**SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and `signoff run
---release` gives SIGNOFF PASS at both levels too. The reset and scan shift
+The figures below come from the build at commit `f780225` (run record
+*Min-delay arcs in the timing views*): one `make signoff NUM_THREADS=11
+SIDE_JOBS=4 SIGNOFF_RECORD=1` in the build folder of the release build. Its
+tile stages, whose inputs are unchanged since `9a2b601`, were taken from the
+release build by their content stamps, and the top was built again on the
+tile's new views. It is not a build from a clean checkout, and
+`signoff run --release` was not run on it.
+
+`signoff` gives **SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and
+flat timing across both levels now passes in both modes at SS and FF (setup
++14.8 ps, hold +0.5 ps). The flat hold miss of the release build (-6.2 ps at
+FF out of the tiles' `pcs_data` registers) is closed at its cause: the tile's
+timing model gave each output one arc from max analysis, and the views now
+give each clocked output a second, min-delay arc. The reset and scan shift
 simulations, the views, the pin order check and every measurement but the
 tile's utilization pass.
 
-The design as a whole is **not signed off**: flat timing across both levels
-misses hold by 6.2 ps at FF, in both modes, on 251 paths from the tiles'
-`pcs_data` registers to the top's `pcs{k}_data` outputs. The tile's timing
-model gives each output one arc at its slow path's delay, so the top's own
-sign-off reads hold out of the tiles about 18 ps too well. Flat setup now
-passes (+14.8 ps at SS), closed at its cause in this build: the tile's views
-carry the tile's derates and input slew on their input arcs.
-
-Open, each in `signoff/pending`: flat hold (above) and the tile's
-utilization (53.0% against 52%).
+Open, in `signoff/pending`: the tile's utilization (53.0% against 52%),
+after three attempts that did not close it (run record *Tile utilization:
+three attempts*). Weaknesses still listed: the top's worst hold is +0.5 ps
+(a scratch register of the head), and the mutants that survive (run record
+*Mutants and coverage*).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff` bench, release build `9a2b601` |
-| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `9a2b601` |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `9a2b601` |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 19,894 placed with port, clock and hold buffers | `make signoff` at `9a2b601` |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `9a2b601` |
-| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +35.1 ps at SS, hold +0.08 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +309.2 ps (shift), **hold -6.2 ps at FF in both modes (251 paths)** | `signoff` of the top and `make flat-timing`, `9a2b601` |
-| Port skew | at most 50 ps | tile 47.6 ps, top 30.5 ps at SS | `signoff`, `9a2b601` |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.246% on VSS (0.918% VDD); sum 1.888% at 1.25 times full load | `signoff` and `make measure-ir`, `9a2b601` |
-| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `9a2b601` |
-| Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power`, `9a2b601` |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `9a2b601` |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `9a2b601` |
-| SLVT cells | at most 28% per level | tile 4.01%, top 1.92% | `make measure-slvt`, `9a2b601` |
-| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `9a2b601` |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `9a2b601` |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 90%, top 90% and 100% (survivors in run record *Mutants and coverage*) | `signoff`, `9a2b601` |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 99.4%, top 100% and 99.3% | `signoff`, `9a2b601` |
+| Throughput | 100% of words | 100% | `signoff` bench, build `f780225` |
+| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `f780225` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `f780225` (tile of `9a2b601`) |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 26,815 placed with port, clock and hold buffers | `make signoff` at `f780225` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `f780225` |
+| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +18.8 ps at SS, hold +0.48 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +325.3 ps (shift), hold +0.5 ps at FF in both modes | `signoff` of the top and `make flat-timing`, `f780225` |
+| Port skew | at most 50 ps | tile 47.6 ps, top 30.0 ps at SS | `signoff`, `f780225` |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.234% on VSS (0.908% VDD); sum 1.873% at 1.25 times full load | `signoff` and `make measure-ir`, `f780225` |
+| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `f780225` |
+| Partial-load power | at most 30% of full load | 26.4% whole design | `make measure-power`, `f780225` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `f780225` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `f780225` |
+| SLVT cells | at most 28% per level | tile 4.01%, top 1.50% | `make measure-slvt`, `f780225` |
+| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `f780225` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `f780225` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 90%, top 90% and 100% (survivors in run record *Mutants and coverage*) | `signoff`, `f780225` |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 99.4%, top 100% and 99.3% | `signoff`, `f780225` |
 
 ## Release 1.0
 
-Tag `v1.0` marks the commit that records the release build. The build ran
-at `9a2b601`, and the files that it reads (RTL, bench, constraints, flow,
-sign-off configuration, scripts and the committed pin order) are the same at
-the tag; the commits between change only documents, run records, the figures
-in `runs/signoff.csv` and the project's own rows of `signoff/pending`.
-Signed off by `signoff`: each level alone, with the tiles timed on their
-views at the top. Not signed off: the design flat across both levels (hold
--6.2 ps at FF out of the tiles) and the tile's utilization target (53.0%).
-Both stay listed with their figures and causes in `signoff/pending`, in the
-integration notes (Monreale-FEI integration notes, Open items) and in the
-run record. The hand-off views are build products of `make views` and are
-not committed.
+Tag `v1.0` marks the commit that records the release build, one
+`make signoff` from a clean checkout at `9a2b601` (run record *Release build
+at 9a2b601*). Signed off there by `signoff`: each level alone, with the tiles
+timed on their views at the top, also with `--release`. Not signed off
+there: the design flat across both levels (hold -6.2 ps at FF out of the
+tiles, closed since in the build at `f780225`) and the tile's utilization
+target (53.0%). The hand-off views are build products of `make views` and
+are not committed.
 
 ## Layout of the repository
 
