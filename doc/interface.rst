@@ -111,6 +111,85 @@ ignored.
 In the functional mode ``scan_en`` and ``test_mode`` are 0. In the scan shift
 mode both are 1 and both clocks run at 100 MHz.
 
+Ports of fei_tile
+-----------------
+
+Tile k sits between its west neighbour (the head for tile 0) and its east
+neighbour (none for tile 7, whose forward ring output the top connects to its
+own return ring input). Every port is synchronous to ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_in``
+     - in
+     - 1
+     - reset chain input from the west, active high, synchronous
+   * - ``rst_out``
+     - out
+     - 1
+     - ``rst_in`` one cycle later, to the east; the tile is in reset while it
+       is 1
+   * - ``gen_data``, ``gen_valid``, ``gen_ready``
+     - in, in, out
+     - 528, 1, 1
+     - as ``gen{k}_data``, ``gen{k}_valid`` and ``gen{k}_ready`` of the top
+   * - ``pcs_data``, ``pcs_valid``
+     - out
+     - 528, 1
+     - as ``pcs{k}_data`` and ``pcs{k}_valid`` of the top
+   * - ``ring_fwd_in_data``, ``_sop``, ``_valid``
+     - in
+     - 8, 1, 1
+     - forward ring from the west
+   * - ``ring_fwd_out_data``, ``_sop``, ``_valid``
+     - out
+     - 8, 1, 1
+     - forward ring to the east
+   * - ``ring_ret_in_data``, ``_sop``, ``_valid``
+     - in
+     - 8, 1, 1
+     - return ring from the east
+   * - ``ring_ret_out_data``, ``_sop``, ``_valid``
+     - out
+     - 8, 1, 1
+     - return ring to the west
+   * - ``sched_in_valid``, ``_hop``, ``_slot``, ``_entry``
+     - in
+     - 1, 3, 3, 64
+     - schedule bus from the west
+   * - ``sched_out_valid``, ``_hop``, ``_slot``, ``_entry``
+     - out
+     - 1, 3, 3, 64
+     - schedule bus to the east
+   * - ``req_in_valid``, ``_slot``, ``_index``
+     - in
+     - 7, 21, 56
+     - request chain positions 0 to 6 from the east, position i in bit i,
+       bits 3i+2 to 3i and bits 8i+7 to 8i
+   * - ``req_out_valid``, ``_slot``, ``_index``
+     - out
+     - 8, 24, 64
+     - request chain positions 0 to 7 to the west, position 0 the tile's own
+       request
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 25, 25
+     - scan shift enable and the tile's chains
+
+The ring, schedule bus, request chain and reset chain pass through one
+register in each tile (Monreale-FEI specification, Fetch protocol and Register
+ring), so each of their outputs is valid only in the cycle after the matching
+input. A byte, entry or request that arrives while ``rst_out`` is 1 is dropped.
+
 Blocks and words
 ----------------
 
@@ -624,5 +703,9 @@ Requests that meet
        the next sop
 
 ``ring_in_ready`` is 1 only when both domains are out of reset and the head
-can take a byte. ``gen{k}_ready`` is 0 while tile k is in reset or disabled.
-A word or byte offered in the first cycle in which its ready is 1 is accepted.
+can take a byte. After a reset it rises at the fourth rising edge of
+``ring_clk`` after the later of ``core_rst_n`` and ``ring_rst_n`` is released
+at the earliest: two edges pass in the reset synchronizer, one in the inbound
+queue's release of its write side and one in the queue's ready register.
+``gen{k}_ready`` is 0 while tile k is in reset or disabled. A word or byte
+offered in the first cycle in which its ready is 1 is accepted.

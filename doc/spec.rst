@@ -261,7 +261,9 @@ Resets and enables
 
 ``core_rst_n`` and ``ring_rst_n`` are synchronized in the top with
 asynchronous assertion and synchronous release, and ``test_mode`` bypasses
-both synchronizers. Everywhere else the resets act synchronously, because no
+both synchronizers. Each synchronizer has two stages, so a release takes
+effect at the second rising edge of the domain's clock after the pin rises.
+Everywhere else the resets act synchronously, because no
 ASAP7 scan flop has an asynchronous reset. The core reset reaches the tiles
 along a chain with one register in each tile, so tile k leaves reset k+1
 cycles after the head.

@@ -395,9 +395,6 @@ module fei_tb;
   always @(posedge ring_clk) begin
     if (ring_in_ready && !ready_seen) ready_rise_cycle = cycle;
     ready_seen = ring_in_ready;
-    if (live && (!core_rst_n || !ring_rst_n) && ring_in_ready) begin
-      fail($sformatf("%s ring cycle %0d: ring_in_ready high during a reset", test_name, cycle));
-    end
     if (ring_in_valid && ring_in_ready && tx_current != null) begin
       if (tx_position == 0) begin
         tx_current.sent = cycle;
@@ -428,6 +425,55 @@ module fei_tb;
       end
     end
   end
+
+  // ring_in_ready against the reset pins
+
+  // The edges are counted from the instant the later pin rises, not from release_cycle, which
+  // is taken at the next core edge: with the fast ring clock the first release comes 45 ps
+  // before a ring edge. An edge in the time step of the release is not after it, whichever of
+  // the blocks below runs first.
+  localparam int READY_RELEASE_EDGES = 4;
+
+  bit ready_judged = 0;
+  realtime pins_released_at = 0;
+  int edges_since_release = 0;
+
+  function automatic void ready_check();
+    if (!ready_judged || !ring_in_ready) return;
+    if (!core_rst_n || !ring_rst_n) begin
+      fail($sformatf("%s ring cycle %0d: ring_in_ready high during a reset", test_name, cycle));
+    end else if (edges_since_release < READY_RELEASE_EDGES) begin
+      fail($sformatf("%s ring cycle %0d: ring_in_ready high after %0d ring_clk edges from the reset release at %0.3f ns, low until edge %0d expected",
+                     test_name, cycle, edges_since_release, pins_released_at, READY_RELEASE_EDGES));
+    end
+  endfunction
+
+  always @(posedge core_rst_n or posedge ring_rst_n) begin
+    if (core_rst_n && ring_rst_n) begin
+      pins_released_at = $realtime;
+      edges_since_release = 0;
+    end
+  end
+
+  // ready falls at once, so it is judged 1 ps after the pin
+  always @(negedge core_rst_n or negedge ring_rst_n) begin
+    edges_since_release = 0;
+    #1ps;
+    ready_check();
+  end
+
+  // sampled before the edge acts, then the edge is counted
+  always @(posedge ring_clk) begin
+    ready_check();
+    if (!core_rst_n || !ring_rst_n) begin
+      ready_judged = 1;
+      edges_since_release = 0;
+    end else if ($realtime > pins_released_at) begin
+      edges_since_release++;
+    end
+  end
+
+  always @(negedge ring_clk) ready_check();
 
   function automatic ring_txn request(bit write, int node, int addr, logic [31:0] data, logic [7:0] op_bits = 8'h00);
     ring_txn t;
