@@ -33,6 +33,13 @@ what = "constant_output"
 names = ["req_out_slot[1]", "req_out_slot[2]"]
 reason = "the two upper bits of the tile's own slot field are zero with two rules"
 
+# the tile's ring, reset chain and schedule ports on their own, which the
+# top's bench sees only through the other tiles
+[[extra_bench]]
+top = "fei_tile_tb"
+files = ["tb/fei_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [power]
 workload = "test=$workload"
 from_ns = "power_from_ns"
