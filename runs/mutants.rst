@@ -209,3 +209,89 @@ unchanged bench gave the same survivors (tile 103 and 108; top 3, 5 and
 24) and both checks passing their bars. Both survivors stay listed as
 misses, with a tile bench and a stated synchronizer depth as their next
 steps.
+
+Tests for mutants 108 and 24
+----------------------------
+
+Both survivors now have a test, and both are caught.
+
+The documents gave no bound for mutant 24, so the specification (Resets and
+enables) now gives each reset synchronizer two stages, and the interface
+(Requests that meet) makes ``ring_in_ready`` rise at the fourth rising edge of
+``ring_clk`` after the later reset pin is released at the earliest. That is
+the RTL's own timing: two edges in the synchronizer, one in the inbound
+queue's release of its write side and one in the ready register. A first
+draft of the statement gave the third edge, and the mutant, which raises
+ready at the third, passed a check written from it. The bench counts
+``ring_clk`` edges from the instant the later pin rises and fails on ready
+before the bound, or on ready while either pin is low. On scratch copies of
+the RTL, a synchronizer with no stages (ready at the second edge) failed
+``+test=resets`` and ``+test=cases``, and a ready register set by the ring
+reset alone failed both 1 ps after the core pin fell.
+
+Mutant 108 shows only at a tile's own forward ring output while its east
+neighbour is in reset, so the top's ports never show it. The tile now has a
+bench of its own, ``tb/fei_tile_tb.sv``, listed as an ``[[extra_bench]]`` of
+its sign-off with two runs (``+seed=1`` and ``+seed=2``, about 930 cycles
+each). It plays the head and the turn at tile 7 and checks every cycle of the
+ring, schedule bus, request chain and reset chain outputs against the
+interface's new table of the tile's ports, 110 packets through the ring with
+86 responses (register writes and read-backs after reset and after a 1-cycle
+and a 5-cycle reset among them), and the idle word through the data path 11
+cycles after each accepted word. Against the RTL with ``fwd_out_valid`` set by
+reset it fails with 20 errors, the first ``ring_fwd_out_valid high in reset
+without a valid forward input in the cycle before``. Six more one-line
+changes (return and schedule valids set by reset, no increment of the node
+byte on return, a request valid of 2 after reset, a claim that ignores bit 7,
+``rst_out`` wired to ``rst_in``) each failed it.
+
+``signoff run --only bench,coverage,mutants -j 2`` at both levels, on the
+commits that add the two tests (``5f9e406`` and ``465ddae``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - With the new tests
+     - Survivors
+   * - ``fei_tile``
+     - all
+     - 30 of 30
+     - 30 of 30
+     -
+   * - ``fei_tile``
+     - control
+     - 18 of 20
+     - 19 of 20 (18 by the top's bench alone, which is what binds at a
+       release)
+     - 103
+   * - ``fei_top``
+     - all
+     - 27 of 30
+     - 28 of 30 (24 caught by ``+test=input``)
+     - 3, 5
+   * - ``fei_top``
+     - control
+     - 20 of 20
+     - 20 of 20
+     -
+
+Coverage did not change: tile 100% of lines and 99.4% of branches, top 100%
+and 99.3%. The tile's two uncovered branches (``fei_ring_node``, a forward or
+return byte without a start while no packet is in progress) stay uncovered,
+because the tile bench also sends only whole packets.
+
+``signoff run --only gatesim`` passes at both levels with the new top bench
+(22 of 22 runs each, on the synthesized and the final netlists of the build at
+``f780225``). Sign-off's gate-level simulation does not run an extra bench, so
+the tile bench was built by hand with Verilator on the routed tile netlist and
+the cell models that the tile's gate-level check wrote, and both runs pass
+from all ones and from three random starts.
+
+Not checked by the tile bench: bytes, entries and requests that arrive while
+the tile is in reset (the bench keeps those inputs quiet then, so the
+interface's drop rule is not exercised), gaps between the bytes of one
+packet, and the effect of an entry for a slot that is not active.
+Survivors 103 (5 at the top) and 3 remain, equivalent at the ports as above.

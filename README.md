@@ -73,7 +73,7 @@ are not committed.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, the memory's simulation model, reset and scan simulations |
+| `tb/` | top-level testbench, the tile's own bench, the memory's simulation model, reset and scan simulations |
 | `model/` | reference model and the generator of the directed cases |
 | `tests/` | self-tests of the model, the measurements and the views' arcs, and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
