@@ -232,21 +232,22 @@ reset alone failed both 1 ps after the core pin fell.
 Mutant 108 shows only at a tile's own forward ring output while its east
 neighbour is in reset, so the top's ports never show it. The tile now has a
 bench of its own, ``tb/fei_tile_tb.sv``, listed as an ``[[extra_bench]]`` of
-its sign-off with two runs (``+seed=1`` and ``+seed=2``, about 930 cycles
-each). It plays the head and the turn at tile 7 and checks every cycle of the
+its sign-off with two runs (``+seed=1`` and ``+seed=2``, 930 and 946
+cycles). It plays the head and the turn at tile 7 and checks every cycle of the
 ring, schedule bus, request chain and reset chain outputs against the
 interface's new table of the tile's ports, 110 packets through the ring with
 86 responses (register writes and read-backs after reset and after a 1-cycle
 and a 5-cycle reset among them), and the idle word through the data path 11
 cycles after each accepted word. Against the RTL with ``fwd_out_valid`` set by
-reset it fails with 20 errors, the first ``ring_fwd_out_valid high in reset
+reset, the bench of ``465ddae`` failed with 20 errors, the first ``ring_fwd_out_valid high in reset
 without a valid forward input in the cycle before``. Six more one-line
 changes (return and schedule valids set by reset, no increment of the node
 byte on return, a request valid of 2 after reset, a claim that ignores bit 7,
 ``rst_out`` wired to ``rst_in``) each failed it.
 
 ``signoff run --only bench,coverage,mutants -j 2`` at both levels, on the
-commits that add the two tests (``5f9e406`` and ``465ddae``):
+commits that add the two tests (``5f9e406`` and ``465ddae``), and again for
+the tile with the reset traffic (same verdicts, 108 caught by ``+seed=2``):
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +291,17 @@ the tile bench was built by hand with Verilator on the routed tile netlist and
 the cell models that the tile's gate-level check wrote, and both runs pass
 from all ones and from three random starts.
 
-Not checked by the tile bench: bytes, entries and requests that arrive while
-the tile is in reset (the bench keeps those inputs quiet then, so the
-interface's drop rule is not exercised), gaps between the bytes of one
-packet, and the effect of an entry for a slot that is not active.
+The tile bench also drives random bytes, entries and requests into every
+reset, always in the cycle in which ``rst_in`` is 1 and ``rst_out`` still 0,
+the last cycle with ``rst_out`` at 1 and the cycle in which it falls, and
+holds the interface's rule exactly: whatever arrives while ``rst_out`` is 1
+is dropped, and the rest is passed on. On scratch copies of the RTL, a
+forward ring, schedule bus or request register that passes its input on in
+reset each failed it, as did a ring node reset one cycle early; the first
+three passed the bench without the reset traffic. Both runs pass on the
+routed tile netlist from all ones and three random starts. The first reset has no cycle with ``rst_in`` at 1 and
+``rst_out`` at 0, since ``rst_in`` is 1 from the start.
+
+Not checked by the tile bench: gaps between the bytes of one packet, and the
+effect of an entry for a slot that is not active.
 Survivors 103 (5 at the top) and 3 remain, equivalent at the ports as above.

@@ -151,6 +151,7 @@ module fei_tile_tb;
   int packets = 0;
   int responses_seen = 0;
   int words_seen = 0;
+  int dropped = 0;
 
   // model state
   inputs_t taken = '{rst: 1'b1, default: '0};
@@ -250,7 +251,9 @@ module fei_tile_tb;
     logic [7:0] expected;
     if (reset_at_edge) begin
       forward_position = 8;
-      if (ring_fwd_out_valid && !taken.forward_valid) error("ring_fwd_out_valid high in reset without a valid forward input in the cycle before");
+      if (ring_fwd_out_valid) begin
+        error($sformatf("ring_fwd_out_valid high, rst_out was 1 in the cycle before (forward input valid %0b)", taken.forward_valid));
+      end
       return;
     end
     if (ring_fwd_out_valid != taken.forward_valid) begin
@@ -273,7 +276,9 @@ module fei_tile_tb;
     logic [7:0] expected;
     if (reset_at_edge) begin
       return_position = 8;
-      if (ring_ret_out_valid && !taken.return_valid) error("ring_ret_out_valid high in reset without a valid return input in the cycle before");
+      if (ring_ret_out_valid) begin
+        error($sformatf("ring_ret_out_valid high, rst_out was 1 in the cycle before (return input valid %0b)", taken.return_valid));
+      end
       return;
     end
     if (ring_ret_out_valid != taken.return_valid) begin
@@ -296,7 +301,8 @@ module fei_tile_tb;
   // responses on the return ring
 
   function automatic void collect_response();
-    if (reset_at_edge) begin
+    // bytes sent as rst_in rises pass the tile but belong to no response
+    if (reset_at_edge || taken.rst) begin
       response_count = 0;
       return;
     end
@@ -324,7 +330,9 @@ module fei_tile_tb;
     bit expected;
     expected = taken.sched_valid && taken.sched_hop != 3'd0;
     if (reset_at_edge) begin
-      if (sched_out_valid && !expected) error("sched_out_valid high in reset without an entry to pass on");
+      if (sched_out_valid) begin
+        error($sformatf("sched_out_valid high, rst_out was 1 in the cycle before (input valid %0b hop %0d)", taken.sched_valid, taken.sched_hop));
+      end
       return;
     end
     if (sched_out_valid != expected) begin
@@ -342,7 +350,9 @@ module fei_tile_tb;
     if (req_out_valid[0]) error("own request valid with no slot active");
     for (int i = 1; i < 8; i++) begin
       if (reset_at_edge) begin
-        if (req_out_valid[i] && !taken.req_valid[i-1]) error($sformatf("req_out_valid[%0d] high in reset without a valid input in the cycle before", i));
+        if (req_out_valid[i]) begin
+          error($sformatf("req_out_valid[%0d] high, rst_out was 1 in the cycle before (req_in_valid[%0d] %0b)", i, i - 1, taken.req_valid[i-1]));
+        end
         continue;
       end
       if (req_out_valid[i] != taken.req_valid[i-1]) begin
@@ -403,33 +413,52 @@ module fei_tile_tb;
 
   // drivers
 
+  function automatic beat_t noise(bit boundary);
+    return {1'(boundary || $urandom_range(1) != 0), 1'($urandom), 8'($urandom)};
+  endfunction
+
   function automatic void drive();
     beat_t beat;
+    bit resetting;
+    bit boundary;
+    bit feeding;
     rst_in = reset_left != 0;
     if (reset_left != 0) reset_left--;
 
-    beat = (forward_beats.size() != 0) ? forward_beats.pop_front() : beat_t'(0);
+    // inputs in reset
+    // taken.rst is rst_out in this cycle and reset_at_edge is rst_out in the
+    // cycle before. In reset the valids are random, and they are set in the
+    // cycle before rst_out rises and in the cycles either side of its fall,
+    // where an entry's hop is kept above 0 so that it would be passed on.
+    resetting = rst_in || taken.rst;
+    boundary = rst_in != taken.rst || (reset_at_edge && !taken.rst);
+    feeding = feeds_on || resetting || reset_at_edge;
+
+    if (resetting) beat = noise(boundary);
+    else beat = (forward_beats.size() != 0) ? forward_beats.pop_front() : beat_t'(0);
     ring_fwd_in_valid = beat.valid;
     ring_fwd_in_sop = beat.valid ? beat.sop : 1'($urandom);
     ring_fwd_in_data = beat.valid ? beat.data : 8'($urandom);
 
-    // the turn stands for tile 7, whose forward output is its own return input
-    if (turn) begin
+    // the turn stands for tile 7, whose forward output is its own return input;
+    // in reset the return input is driven on its own, so that it too carries bytes
+    if (turn && !resetting) begin
       ring_ret_in_valid = ring_fwd_out_valid;
       ring_ret_in_sop = ring_fwd_out_sop;
       ring_ret_in_data = ring_fwd_out_data;
     end else begin
-      beat = (return_beats.size() != 0) ? return_beats.pop_front() : beat_t'(0);
+      if (resetting) beat = noise(boundary);
+      else beat = (return_beats.size() != 0) ? return_beats.pop_front() : beat_t'(0);
       ring_ret_in_valid = beat.valid;
       ring_ret_in_sop = beat.valid ? beat.sop : 1'($urandom);
       ring_ret_in_data = beat.valid ? beat.data : 8'($urandom);
     end
 
-    sched_in_valid = feeds_on && $urandom_range(1);
-    sched_in_hop = 3'($urandom);
+    sched_in_valid = feeding && (boundary || $urandom_range(1) != 0);
+    sched_in_hop = boundary ? 3'($urandom_range(7, 1)) : 3'($urandom);
     sched_in_slot = 3'($urandom);
     sched_in_entry = {$urandom, $urandom};
-    req_in_valid = feeds_on ? 7'($urandom) : 7'd0;
+    req_in_valid = feeding ? (boundary ? 7'h7F : 7'($urandom)) : 7'd0;
     req_in_slot = 21'($urandom);
     req_in_index = {$urandom, $urandom};
 
@@ -458,6 +487,7 @@ module fei_tile_tb;
       check_schedule();
       check_requests();
       check_data();
+      if (reset_at_edge) dropped += int'(taken.forward_valid) + int'(taken.return_valid) + int'(taken.sched_valid) + $countones(taken.req_valid);
     end
 
     remember_outputs();
@@ -486,7 +516,17 @@ module fei_tile_tb;
     cycles(LATENCY + 3);
     reset_left = length;
     cycles(1);
+    leave_reset();
+  endtask
+
+  // start whole packets in the cycle in which rst_out falls, the first one in
+  // which the tile takes them, by dropping the gaps queued ahead of them
+  task automatic leave_reset();
     while (reset_left != 0) @(posedge core_clk);
+    read_register(CTRL, 32'h0000_0001);
+    if (!turn) send_return(8'($urandom));
+    while (!forward_beats[0].valid) void'(forward_beats.pop_front());
+    while (return_beats.size() != 0 && !return_beats[0].valid) void'(return_beats.pop_front());
     cycles(4);
     words_on = 1;
     feeds_on = 1;
@@ -515,13 +555,9 @@ module fei_tile_tb;
     void'($value$plusargs("shown=%d", shown));
     void'($urandom(seed));
 
-    while (reset_left != 0) @(posedge core_clk);
-    cycles(4);
-    words_on = 1;
-    feeds_on = 1;
-
     // register access through the turn
     turn = 1;
+    leave_reset();
     registers_after_reset();
     write_register(RULE_MASK0, 32'hA5C3_5A17);
     read_register(RULE_MASK0, 32'hA5C3_5A17);
@@ -552,6 +588,7 @@ module fei_tile_tb;
 
     // one-cycle reset
     reset_tile(1);
+    drain();
     turn = 1;
     registers_after_reset();
     write_register(RULE_MASK1, 32'h0F1E_2D3C);
@@ -565,7 +602,8 @@ module fei_tile_tb;
     drain();
 
     cycles(20);
-    $display("cycles %0d, packets %0d, responses %0d, words out %0d, errors %0d", cycle, packets, responses_seen, words_seen, errors);
+    $display("cycles %0d, packets %0d, responses %0d, words out %0d, inputs dropped in reset %0d, errors %0d", cycle, packets, responses_seen,
+             words_seen, dropped, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
