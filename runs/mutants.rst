@@ -247,7 +247,7 @@ byte on return, a request valid of 2 after reset, a claim that ignores bit 7,
 
 ``signoff run --only bench,coverage,mutants -j 2`` at both levels, on the
 commits that add the two tests (``5f9e406`` and ``465ddae``), and again for
-the tile with the reset traffic (same verdicts, 108 caught by ``+seed=2``):
+the tile with the reset traffic (same verdicts, 108 caught by ``+seed=1``):
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +279,11 @@ the tile with the reset traffic (same verdicts, 108 caught by ``+seed=2``):
      - 20 of 20
      -
 
-Coverage did not change: tile 100% of lines and 99.4% of branches, top 100%
-and 99.3%. The tile's two uncovered branches (``fei_ring_node``, a forward or
-return byte without a start while no packet is in progress) stay uncovered,
-because the tile bench also sends only whole packets.
+Coverage by the bench of each level did not change: tile 100% of lines and
+99.4% of branches, top 100% and 99.3%. With the tile bench and its reset
+traffic the tile reaches 100% of its 340 branches, since packets cut by a
+reset leave the ring node's two remaining branches (a forward or return byte
+without a start while no packet is in progress) taken.
 
 ``signoff run --only gatesim`` passes at both levels with the new top bench
 (22 of 22 runs each, on the synthesized and the final netlists of the build at
