@@ -206,7 +206,8 @@ The findings whose test is a layout run were checked in the first full pass.
        views' derates), -10.0 ps into tile 7's scan inputs (closed by the
        scan inputs' window), -40.3 ps into the tiles' generator inputs
        (closed by the input register).
-     - ``make flat-timing`` in the build at ``f780225``
+     - ``make flat-timing`` in the build at ``f780225`` and in the clean
+       build at ``f22bae5``
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

@@ -10,11 +10,12 @@ the west end. This chapter gives what the chip needs to place, clock, supply
 and connect the block.
 
 The figures come from the build at commit ``f780225`` (run record *Min-delay
-arcs in the timing views*): one ``make signoff`` in the folder of the release
-build of ``9a2b601`` (run record *Release build at 9a2b601*), which took the
-tile's stages from that build, their inputs unchanged, and built the top again
-on the tile's new views. Outline, pins, supply and scan chains are those of
-the release build.
+arcs in the timing views*), which took the tile's stages from the release
+build of ``9a2b601`` and built the top again on the tile's new views. The
+clean build at ``f22bae5`` (run record *Clean build at f22bae5*), one
+``make signoff`` from a fresh clone, wrote the same reports and netlists byte
+for byte. Outline, pins, supply and scan chains are those of the release
+build.
 
 Outline and placement
 ---------------------
@@ -467,10 +468,10 @@ files match the committed ones.
 Open items
 ----------
 
-In the build at ``f780225``, ``signoff`` gives SIGNOFF PASS at both levels,
-and flat timing across both levels passes in both modes at SS and FF (setup
-+14.8 ps at SS, hold +0.5 ps at FF). ``signoff run --release`` was not run on
-that build. One item is open, with its figure in the project's list of open
+In the build at ``f780225`` and again in the clean build at ``f22bae5``,
+``signoff`` gives SIGNOFF PASS at both levels, and flat timing across both
+levels passes in both modes at SS and FF (setup +14.8 ps at SS, hold +0.5 ps
+at FF). ``signoff run --release`` was not run on either build. One item is open, with its figure in the project's list of open
 sign-off items:
 
 * The tile's utilization is 53.0% against its target of 52% (run record

@@ -408,3 +408,33 @@ given once the design is routed.
      - 0
      -
      - Min-delay arcs in the timing views
+   * - clean-f22bae5
+     - fei_tile
+     - final, sign-off PASS, from a clean checkout
+     - +14.5
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 8,889
+     - Clean build at f22bae5
+   * - clean-f22bae5
+     - fei_top
+     - final, sign-off PASS, from a clean checkout
+     - +18.8
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     - 2,713
+     - Clean build at f22bae5
+   * - clean-f22bae5
+     - both, flat
+     - final, ``make flat-timing``, passes
+     - +14.8
+     - 0.0
+     - +0.5
+     - 0
+     - 0
+     -
+     - Clean build at f22bae5

@@ -9,52 +9,52 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![routed strip, build at f780225, one colour a metal layer](runs/img/fei_top_route.png)
+![routed strip, clean build at f22bae5, one colour a metal layer](runs/img/fei_top_route.png)
 
 ## Status
 
-The figures below come from the build at commit `f780225` (run record
-*Min-delay arcs in the timing views*): one `make signoff NUM_THREADS=11
-SIDE_JOBS=4 SIGNOFF_RECORD=1` in the build folder of the release build. Its
-tile stages, whose inputs are unchanged since `9a2b601`, were taken from the
-release build by their content stamps, and the top was built again on the
-tile's new views. It is not a build from a clean checkout, and
-`signoff run --release` was not run on it.
+The figures below come from the clean build at commit `f22bae5` (run record
+*Clean build at f22bae5*): one `make signoff NUM_THREADS=11 SIDE_JOBS=4
+SIGNOFF_RECORD=1` in a fresh clone whose build folder started empty. Its
+reports and netlists are byte for byte those of the earlier build at
+`f780225`. `signoff run --release` was not run on it. The commits after
+`f22bae5` add tests, documents and the tile bench's entry in the tile's
+sign-off configuration, and change no input of the flow; the
+mutant and coverage figures below come from `signoff run --only
+bench,coverage,mutants` on those commits (run record *Mutants and
+coverage*).
 
 `signoff` gives **SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and
-flat timing across both levels now passes in both modes at SS and FF (setup
-+14.8 ps, hold +0.5 ps). The flat hold miss of the release build (-6.2 ps at
-FF out of the tiles' `pcs_data` registers) is closed at its cause: the tile's
-timing model gave each output one arc from max analysis, and the views now
-give each clocked output a second, min-delay arc. The reset and scan shift
-simulations, the views, the pin order check and every measurement but the
-tile's utilization pass.
+flat timing across both levels passes in both modes at SS and FF (setup
++14.8 ps, hold +0.5 ps). The reset and scan shift simulations, the views,
+the pin order check and every measurement but the tile's utilization pass.
 
-Open, in `signoff/pending`: the tile's utilization (53.0% against 52%),
-after three attempts that did not close it (run record *Tile utilization:
-three attempts*). Weaknesses still listed: the top's worst hold is +0.5 ps
-(a scratch register of the head), and the mutants that survive (run record
-*Mutants and coverage*).
+The design is therefore not signed off as a whole. Open, in
+`signoff/pending`: the tile's utilization (53.0% against 52%), after three
+attempts that did not close it (run record *Tile utilization: three
+attempts*). Weaknesses still listed: the top's worst hold is +0.5 ps (a
+scratch register of the head), and three surviving mutants that a
+side-by-side simulation found to change no port (tile 103, top 3 and 5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff` bench, build `f780225` |
-| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `f780225` |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `f780225` (tile of `9a2b601`) |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 26,815 placed with port, clock and hold buffers | `make signoff` at `f780225` |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `f780225` |
-| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +18.8 ps at SS, hold +0.48 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +325.3 ps (shift), hold +0.5 ps at FF in both modes | `signoff` of the top and `make flat-timing`, `f780225` |
-| Port skew | at most 50 ps | tile 47.6 ps, top 30.0 ps at SS | `signoff`, `f780225` |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.234% on VSS (0.908% VDD); sum 1.873% at 1.25 times full load | `signoff` and `make measure-ir`, `f780225` |
-| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `f780225` |
-| Partial-load power | at most 30% of full load | 26.4% whole design | `make measure-power`, `f780225` |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `f780225` |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `f780225` |
-| SLVT cells | at most 28% per level | tile 4.01%, top 1.50% | `make measure-slvt`, `f780225` |
-| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `f780225` |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `f780225` |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 90%, top 90% and 100% (survivors in run record *Mutants and coverage*) | `signoff`, `f780225` |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 99.4%, top 100% and 99.3% | `signoff`, `f780225` |
+| Throughput | 100% of words | 100% | `signoff` bench, build `f22bae5` |
+| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `f22bae5` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `f22bae5` |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 26,815 placed with port, clock and hold buffers | `make signoff` at `f22bae5` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `f22bae5` |
+| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +18.8 ps at SS, hold +0.48 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +325.3 ps (shift), hold +0.5 ps at FF in both modes | `signoff` of the top and `make flat-timing`, `f22bae5` |
+| Port skew | at most 50 ps | tile 47.6 ps, top 30.0 ps at SS | `signoff`, `f22bae5` |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.234% on VSS (0.908% VDD); sum 1.873% at 1.25 times full load | `signoff` and `make measure-ir`, `f22bae5` |
+| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `f22bae5` |
+| Partial-load power | at most 30% of full load | 26.4% whole design | `make measure-power`, `f22bae5` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `f22bae5` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `f22bae5` |
+| SLVT cells | at most 28% per level | tile 4.01%, top 1.50% | `make measure-slvt`, `f22bae5` |
+| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `f22bae5` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `f22bae5` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 95% with its own bench (90% by the top's bench alone, which binds at a release), top 93% and 100% | `signoff --only mutants` at `10a8254` (tile) and `5f9e406` (top) |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 100% with its own bench (99.4% of branches by the top's bench alone), top 100% and 99.3% | `signoff --only coverage` at `10a8254` and `5f9e406` |
 
 ## Release 1.0
 
