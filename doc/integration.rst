@@ -471,7 +471,8 @@ Open items
 In the build at ``f780225`` and again in the clean build at ``f22bae5``,
 ``signoff`` gives SIGNOFF PASS at both levels, and flat timing across both
 levels passes in both modes at SS and FF (setup +14.8 ps at SS, hold +0.5 ps
-at FF). ``signoff run --release`` was not run on either build. One item is open, with its figure in the project's list of open
+at FF). ``signoff run --release`` on the clean build, at ``8731136``, gives
+SIGNOFF PASS at both levels. One item is open, with its figure in the project's list of open
 sign-off items:
 
 * The tile's utilization is 53.0% against its target of 52% (run record

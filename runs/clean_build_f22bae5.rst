@@ -116,9 +116,23 @@ Open and not run
 ----------------
 
 The tile's utilization stays at 53.0% against 52%, the only measurement
-that misses (run record *Tile utilization: three attempts*). ``signoff run
---release`` was not run on this build. The benches, the tile's sign-off
-configuration and the documents changed after ``f22bae5`` (the tests for
-mutants 108 and 24); the flow's inputs did not, so the build stands for the
-later commits' layouts, and the checks of the new benches are given in run
-record *Mutants and coverage*.
+that misses (run record *Tile utilization: three attempts*).
+
+Release bars
+------------
+
+Once the records had landed, the clone was brought to ``8731136``, whose
+flow inputs are those of ``f22bae5``, and ``signoff run --release`` ran on
+the same build folder (tile on 4 cores, top on 11, side by side). It gave
+**SIGNOFF PASS fei_tile** (28 passed) and **SIGNOFF PASS fei_top** (30
+passed), with the same figures as above. At a release only each level's own
+bench counts, so the tile's mutant 108 survives there (control 18 of 20,
+bar 14) and its survivors are 103 and 108.
+
+Later commits
+-------------
+
+The benches, the tile's sign-off configuration and the documents changed
+after ``f22bae5`` (the tests for mutants 108 and 24), and the flow's inputs
+did not, so this build stands for the later commits' layouts. The checks of
+the new benches are given in run record *Mutants and coverage*.

@@ -17,7 +17,8 @@ The figures below come from the clean build at commit `f22bae5` (run record
 *Clean build at f22bae5*): one `make signoff NUM_THREADS=11 SIDE_JOBS=4
 SIGNOFF_RECORD=1` in a fresh clone whose build folder started empty. Its
 reports and netlists are byte for byte those of the earlier build at
-`f780225`. `signoff run --release` was not run on it. The commits after
+`f780225`. `signoff run --release` on that build at `8731136` (same flow
+inputs) gives SIGNOFF PASS at both levels. The commits after
 `f22bae5` add tests, documents and the tile bench's entry in the tile's
 sign-off configuration, and change no input of the flow; the
 mutant and coverage figures below come from `signoff run --only
