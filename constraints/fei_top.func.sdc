@@ -92,8 +92,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # the same bound from the core side into the ring side
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # each reset pin also asserts the other domain's reset synchronizer at once;
-# its bound counts from the port, after its input delay and the mean clock
-# arrival that the input delay refers to, so it is two core periods
+# timed without the flops' set and clear arcs, as here, the path ends at the
+# synchronizer's pins, and this bound counts from the port, after its input
+# delay and the mean clock arrival that the input delay refers to, so it is
+# two core periods; the whole path on through the synchronizer to the other
+# side's queue registers is held to one core period from the pin by the reset
+# path check of flat timing, which enables those arcs
 set_max_delay 2000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
 # the same for the ring reset into the core side
 set_max_delay 2000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]

@@ -78,7 +78,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # each reset pin also asserts the other domain's reset synchronizer at once;
 # its bound counts from the port, after its 5 ns input delay and the mean
-# clock arrival that the input delay refers to
+# clock arrival that the input delay refers to; the whole path from the pin
+# to the other side's queue registers is held to one core period from the pin
+# by the reset path check of flat timing
 set_max_delay 8000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks ring_clk]
 # the same for the ring reset into the core side
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]

@@ -339,7 +339,11 @@ module fei_ring_head (
   // response buffer on ring_clk
   // A whole response is collected before it starts on ring_out, and once
   // started it runs to the end, so a core reset never cuts a response short.
-  assign load = collect_count[3] & (rest_count == 3'd0);
+  // The core reset asserts core_rst_at_ring without a clock and clears
+  // collect_count at the next edge, so a response collected but not started
+  // must not load at that edge either: every response that has not started
+  // is dropped.
+  assign load = collect_count[3] & (rest_count == 3'd0) & ~core_rst_at_ring;
   assign out_pop = out_valid & (~collect_count[3] | load);
   assign collect_base = load ? 4'd0 : collect_count;
 

@@ -8,12 +8,11 @@ if {$mode ni {func shift}} {
   stage_fail "flat timing runs in func or shift, not $mode"
 }
 
-# setup at SS, hold at FF
-set checks {ss {max setup} ff {min hold}}
-if {![dict exists $checks $corner]} {
+# setup and hold at each of the slow and fast corners
+if {$corner ni {ss ff}} {
   stage_fail "flat timing runs at ss or ff, not $corner"
 }
-lassign [dict get $checks $corner] side check
+set checks {max setup min hold}
 
 # both levels' netlists, linked flat, with their parasitics
 source [file dirname [info script]]/flat_load.tcl
@@ -83,15 +82,8 @@ if {$mode eq "shift"} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# worst paths
-set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set violations [sta::endpoint_violation_count $side]
-report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-  > $reports/flat_${mode}_$corner.$check.txt
-report_tns -$side >> $reports/flat_${mode}_$corner.$check.txt
-
-# paths across the tile boundary
-set crossing_faults {}
+# worst paths, then the paths across the tile boundary, for setup and hold
+set faults {}
 if {[llength $tiles]} {
   set tile_inputs [get_pins -of_objects $tiles -filter "direction==input"]
   set tile_outputs [get_pins -of_objects $tiles -filter "direction==output"]
@@ -108,37 +100,52 @@ if {[llength $tiles]} {
     "top to tile" [list -from [concat [all_inputs -no_clocks] $top_registers] -through $tile_inputs] \
     "tile to top" [list -from $tile_registers -through $tile_outputs -to [concat [all_outputs] $top_registers]] \
     "tile to tile" [list -from $tile_registers -through $tile_inputs]]
-  set file $reports/flat_${mode}_$corner.crossings.txt
-  file delete $file
-  foreach {name selection} $crossings {
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 {*}$selection]
-    if {![llength $ends]} {
-      lappend crossing_faults "no $name paths"
-      continue
+}
+foreach {side check} $checks {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set violations [sta::endpoint_violation_count $side]
+  report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/flat_${mode}_$corner.$check.txt
+  report_tns -$side >> $reports/flat_${mode}_$corner.$check.txt
+
+  if {[llength $tiles]} {
+    set file $reports/flat_${mode}_$corner.crossings.$check.txt
+    file delete $file
+    foreach {name selection} $crossings {
+      set ends [sta::find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 {*}$selection]
+      if {![llength $ends]} {
+        lappend faults "no $name $check paths"
+        continue
+      }
+      set worst [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]]
+      puts [format "flat-timing %s %s: %s, worst %s %.1f ps" $mode $corner $name $check $worst]
+      set report [open $file a]
+      puts $report "$name\n"
+      close $report
+      # the paths take the fields and digits of the report_checks above
+      sta::redirect_file_append_begin $file
+      sta::report_path_ends $ends
+      sta::redirect_file_end
     }
-    set worst [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]]
-    puts [format "flat-timing %s %s: %s, worst %s %.1f ps" $mode $corner $name $check $worst]
-    set report [open $file a]
-    puts $report "$name\n"
-    close $report
-    # the paths take the fields and digits of the report_checks above
-    sta::redirect_file_append_begin $file
-    sta::report_path_ends $ends
-    sta::redirect_file_end
+  }
+
+  puts [format "flat-timing %s %s: %s %.1f ps, %d violations" $mode $corner $check $wns $violations]
+  if {$wns > 1e6} {
+    lappend faults "no constrained $check paths"
+  } elseif {$wns < 0 || $violations} {
+    lappend faults [format "%d %s violations, worst %.1f ps" $violations $check $wns]
   }
 }
 
-puts [format "flat-timing %s %s: %s %.1f ps, %d violations" $mode $corner $check $wns $violations]
+# reset paths into the other domain, with preset and clear arcs, after the
+# checks above since the arcs change what they would time
+if {$design eq "fei_top"} {
+  source [file dirname [info script]]/reset_paths.tcl
+}
 
 # verdict
-set faults $crossing_faults
 if {[llength $unannotated]} {
   lappend faults "nets without parasitics ([llength $unannotated]), by driver: [join [lrange $unannotated 0 19] {, }]"
-}
-if {$wns > 1e6} {
-  lappend faults "no constrained $check paths"
-} elseif {$wns < 0 || $violations} {
-  lappend faults [format "%d %s violations, worst %.1f ps" $violations $check $wns]
 }
 if {[llength $faults]} {
   stage_fail [join $faults \n]

@@ -38,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
+# a core reset swept across a response's arrival at the ring side
+[[extra_bench]]
+top = "fei_ring_reset_tb"
+files = ["tb/fei_ring_reset_tb.sv"]
+plusargs = ["+ring_phase_ps=3700", "+ring_phase_ps=8130"]
+
 [power]
 workload = "test=$workload"
 from_ns = "power_from_ns"
@@ -76,5 +82,5 @@ reason = "the core reset, released into the ring domain through its own synchron
 # constants, which read as unclocked outputs
 [[crossing]]
 scheme = "static"
-from = ["u_tile*.req_out_slot"]
+from = ["u_tile*.req_out_slot[1]", "u_tile*.req_out_slot[2]"]
 reason = "bits 1 and 2 of each tile's own slot field are constant zero"
