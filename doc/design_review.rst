@@ -114,7 +114,7 @@ First review
    * - R14
      - The tile's 0.4% IR share is tight with M1 rails and a wide strap pitch.
      - minor
-     - M1 and M2 rails, M5 and M6 straps at about 5.4 um pitch.
+     - M1 and M2 rails, M5 and M6 straps at 4.32 um pitch.
      - sign-off IR check of the tile (first full pass)
 
 Second reading

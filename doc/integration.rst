@@ -224,8 +224,9 @@ Resets
    * - ``core_rst_n``
      - ``core_clk``
      - asynchronous, active low
-     - through a two-register synchronizer, then along a chain with one
-       register in each tile, so tile k leaves reset k+1 cycles after the head
+     - through a two-register synchronizer, then through one register in the
+       head and a chain with one register in each tile, so tile k enters and
+       leaves reset k+2 cycles after the head
    * - ``ring_rst_n``
      - ``ring_clk``
      - asynchronous, active low

@@ -189,6 +189,7 @@ The ring, schedule bus, request chain and reset chain pass through one
 register in each tile (Monreale-FEI specification, Fetch protocol and Register
 ring), so each of their outputs is valid only in the cycle after the matching
 input. A byte, entry or request that arrives while ``rst_out`` is 1 is dropped.
+After ``rst_out`` falls, ring bytes before the next sop pass unchanged.
 
 Blocks and words
 ----------------
@@ -314,7 +315,8 @@ checked. A frame's byte count saturates at 16383.
      - one for each run of 5 consecutive cycles without an accepted word while a
        frame is open (a longer run counts once)
    * - ``CNT_UNDERRUN``
-     - one for each offered frame that an active slot had no current entry for
+     - one for each active slot that has no current entry when a frame is
+       offered
    * - ``CNT_SKIPPED``
      - one for each schedule entry dropped because its rule is absent or not
        armed
@@ -413,10 +415,13 @@ fill after a truncation and the injection counts.
   not marked bad in any word up to the one that holds byte N+4. When byte N+4
   lies in the next word, that word must follow within 5 invalid cycles, or the
   truncation is not made.
-* FCS flips and bad control codes are made only on frames that end well formed.
-  When some FCS bytes lie in the word before the terminate, they are flipped
-  only if no more than 5 invalid cycles separate the two words. The bytes in
-  the terminate's own word are always flipped.
+* FCS flips, and bad control codes of frames that are not truncated, are made
+  only on frames that end well formed. When some FCS bytes lie in the word
+  before the terminate, they are flipped only if no more than 5 invalid cycles
+  separate the two words. The bytes in the terminate's own word are always
+  flipped.
+* With a truncation, a bad control code is made with the new terminate
+  whenever the truncation is made.
 
 Details of the rules above:
 
@@ -450,7 +455,8 @@ path stops. While disabled, ``gen{k}_ready`` and ``pcs{k}_valid`` are 0 and the
 registers, counters and ring node work as usual. Setting ``PORT_EN`` again
 clears the frame state, the CRC and the slot state, then raises
 ``gen{k}_ready``. A disable waits for the open frame's terminate however long
-it takes.
+it takes. Setting ``PORT_EN`` while a disable is draining does not cancel it:
+the port stops and then enables.
 
 Register ring
 -------------
@@ -478,12 +484,13 @@ A request is 8 bytes on ``ring_in``, with ``ring_in_sop`` on byte 0.
 
 Every request comes back as a response on ``ring_out`` in request order, with
 ``ring_out_sop`` on byte 0 and the same layout. Bit 7 of the node byte is 1 if
-the node exists (0 to 8). A read returns the register's value in bytes 4 to 7
-and a write returns the data written. The bytes of a response can be separated
-by cycles with ``ring_out_valid`` at 0. A sop before 8 bytes are complete drops
-the partial request, and bytes that follow no sop are dropped. Reads of
-unmapped addresses return 0 and writes to them do nothing, but are
-acknowledged.
+the node exists (0 to 8). A request to an absent node (9 to 127) comes back
+as it was sent, with bit 7 of the node byte 0. A read returns the register's
+value in bytes 4 to 7 and a write returns the data written. The bytes of a
+response can be separated by cycles with ``ring_out_valid`` at 0. A sop before
+8 bytes are complete drops the partial request, and bytes that follow no sop
+are dropped. Reads of unmapped addresses return 0 and writes to them do
+nothing, but are acknowledged.
 
 The host can send requests back to back. The head lets a request into the
 ring only when the outbound queue has room for its whole response, and
@@ -513,16 +520,18 @@ Head registers (node 0)
      - half h of entry i (0 to 255) of port p's schedule memory; h = 0 is bits
        31:0 and h = 1 is bits 63:32
 
-A write of the low half (h = 0) is staged in the head. A write of the high half
-writes the whole entry, the high half with the staged low half, so an entry is
-written in one cycle. Write the low half first. Each read of either half reads
-the memory. The memories are not reset.
+A write of the low half (h = 0) is staged in the head. One staging register
+serves every port and entry. A write of the high half writes the whole entry,
+the high half with the staged low half, so an entry is written in one cycle.
+Write the low half first. Each read of either half reads the memory. The
+memories are not reset.
 
 Tile registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 r is a rule and s a slot, both 0 to ``RULES``-1. Registers of absent rules and
-slots are unmapped.
+slots are unmapped. Bits outside a register's fields read 0 and are ignored
+on writes.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +552,7 @@ slots are unmapped.
    * - ``0x0010 + 2*r``
      - ``RULE_CFG[r]``
      - rw
-     - bit 0 ``ARMED``, bits 3:1 ``ACTION``, bits 15:8 ``CODE``; other bits
-       read 0
+     - bit 0 ``ARMED``, bits 3:1 ``ACTION``, bits 15:8 ``CODE``
    * - ``0x0011 + 2*r``
      - ``RULE_MASK[r]``
      - rw
@@ -642,22 +650,23 @@ Each port has ``RULES`` slots. A slot is active while ``PORT_EN``,
 ``SCHED_EN`` and at least one ``ARMED`` bit of its port are set. An active slot
 walks its list from index ``START``: after an entry with ``last`` set, or after
 ``LENGTH`` entries, it returns to ``START``, and indices wrap from 255 to 0.
-When a slot becomes inactive, its entries and pointer are cleared. A fetch then
-in flight is dropped when it returns.
+When a slot becomes inactive, its entries are cleared and its next index
+returns to ``START``. A fetch then in flight is dropped when it returns.
 
 A slot holds a current and a prefetched entry and fetches whenever it has room
 for one and no fetch outstanding. An entry that arrives fills the current entry
 if that is empty, and the prefetched one otherwise. An entry that would become
 current but names a rule of ``RULES`` or more, or one that is not armed, is
 dropped and counted in ``CNT_SKIPPED``, and the prefetched entry moves up in
-its place.
+its place. A skipped entry still counts toward ``LENGTH``, and its ``last``
+bit applies.
 
 When an entry becomes current, its frame count starts at its interval and its
 repeat count at its repeat. Each offered frame decrements the frame count. When
 the count reaches 0, the frame is selected, the count restarts at the interval
 and the repeat count is decremented. When the repeat count reaches 0 the
-prefetched entry becomes current. An offered frame that an active slot has no
-current entry for is counted in ``CNT_UNDERRUN``.
+prefetched entry becomes current. When a frame is offered, each active slot
+that has no current entry adds one to ``CNT_UNDERRUN``.
 
 A fetch takes at most 60 cycles from request to arrival. An entry that selects
 fewer than one frame in 60 cycles on average can therefore underrun. After
@@ -677,7 +686,8 @@ Requests that meet
        fetch of an entry being rewritten gets the old or the new entry, never a
        mix
    * - a ring write to a slot's list registers while the slot is active
-     - used at the next return to ``START`` or the next activation
+     - used from the next fetch that begins a pass of the list, or the next
+       activation
    * - a ring write to a rule
      - applies to frames offered after it; an entry already current is not
        checked again except at selection
@@ -693,14 +703,17 @@ Requests that meet
      - one fetch a cycle, in round-robin order over the ports; the order among
        one port's slots is free
    * - a ring reset alone
-     - the core, tiles and data traffic go on. A partly received request is
-       dropped without response, as is any response not yet started on
-       ``ring_out``. Responses resume with the next whole one
+     - the core, tiles and data traffic go on, and the head's registers keep
+       their values. A partly received request is dropped without response,
+       as is any response not yet started on ``ring_out``, and a response
+       already started on ``ring_out`` is cut short. Responses resume with the
+       next whole one
    * - a core reset alone
      - every tile and the head are reset, the schedule memories keep their
-       contents, ``ring_in_ready`` falls at once, a partly received request and
-       every response in flight are dropped, and the head discards bytes until
-       the next sop
+       contents, ``ring_in_ready`` falls at once, a partly received request is
+       dropped, a response already started on ``ring_out`` is completed and
+       every other response is dropped, and the head discards bytes until the
+       next sop
 
 ``ring_in_ready`` is 1 only when both domains are out of reset and the head
 can take a byte. After a reset it rises at the fourth rising edge of

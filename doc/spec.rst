@@ -265,8 +265,8 @@ both synchronizers. Each synchronizer has two stages, so a release takes
 effect at the second rising edge of the domain's clock after the pin rises.
 Everywhere else the resets act synchronously, because no
 ASAP7 scan flop has an asynchronous reset. The core reset reaches the tiles
-along a chain with one register in each tile, so tile k leaves reset k+1
-cycles after the head.
+through one register in the head and then a chain with one register in each
+tile, so tile k enters and leaves reset k+2 cycles after the head.
 
 Each domain also synchronizes the other domain's reset pin with asynchronous
 assertion. Each side of each ring queue holds its pointer at 0 and shows empty
@@ -432,10 +432,14 @@ nearest ungated leaf buffer, so it is clocked at a leaf's depth.
 
 The tile's timing view clocks its registers later than its pin by its
 insertion delay. A chain of delay buffers beside the register tree's root
-delays the top's registers until their mean arrival at SS comes 15 ps after
-the tiles' registers, since the generator inputs count their hold budget of
-zero from that mean. ``ring_clk`` serves only the head and enters at the west
-end.
+delays the top's registers until the tiles' registers lead their mean arrival
+by 55 ps at FF on the tree stage's estimates. The generator inputs and the
+PCS outputs count their hold budget of zero from that mean, and the lead
+leaves hold slack on both sides. After routing, the ECO lengthens or shortens
+the chain for the best worst slack on the extracted parasitics. The
+insertion delays at each corner are given in the integration notes
+(Monreale-FEI integration notes, Clocks). ``ring_clk`` serves only the head
+and enters at the west end.
 
 Timing budgets
 --------------
@@ -513,7 +517,7 @@ as 2 mW when enabled in every cycle and 0.05 mW when idle.
 
 The limit of 3% static drop at 1.25 times full-load power is 2.4% at the
 full-load workload, shared as 2.0% for the top and 0.4% for the tile, since the
-drops add. The tile grid has M1 and M2 rails and M5 and M6 straps at about
-5.4 um pitch, with its supply pins on M6, and its data pins sit between the M5
+drops add. The tile grid has M1 and M2 rails and M5 and M6 straps at
+4.32 um pitch, with its supply pins on M6, and its data pins sit between the M5
 straps. The top adds M7 straps over the tiles and M8 and M9 meshes fed from a
 bump array at 50 um pitch with VDD and VSS in a checkerboard.
