@@ -208,8 +208,13 @@ cells and wires (10% on the memory's cells).
      - 400, 0
 
 Each reset pin also reaches the other domain's reset synchronizer within
-2,000 ps of the port in the functional mode (8,000 ps in shift). In the shift
-mode every port has 5,000 ps each way on its 10 ns clock.
+2,000 ps of the port in the functional mode (8,000 ps in shift), counted with
+the pin's input delay. The whole path from the pin through that synchronizer
+to the other side's queue pointers, release flags, ready register and (for
+the core reset) response buffer is held to one core period from the pin
+(1,000 ps, and 10,000 ps in shift). Sign-off times no path through a flop's
+set or clear pin, so flat timing checks this bound with those arcs enabled.
+In the shift mode every port has 5,000 ps each way on its 10 ns clock.
 
 Resets
 ------

@@ -275,7 +275,9 @@ asserted, and is released only once its own and the other reset are released
 and the other side's synchronized pointer reads 0. A reset of either domain
 therefore stops both sides of both queues before any pointer moves, because a
 pointer crosses through two registers and the hold through none, and neither
-side starts again until both pointers are cleared. The head then discards
+side starts again until both pointers are cleared. The path from each pin
+through the other domain's synchronizer to that side's pointer, release and
+ready registers must take less than one core period. The head then discards
 bytes until the next start of packet in both directions. Discarding to the
 next start alone would let a whole stale response through, so after either
 reset the head also sends nothing into the ring and drops every returning
