@@ -15,13 +15,16 @@ LOAD_LIMIT_PCT = 2.0
 MEMORIES = 8
 KIT_CELLS = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 MEMORY_MODEL = "tb/models/fakeram_256x64.v"
+# the kit's model of this flop is built from primitives that Verilator does not
+# evaluate, so the reset synchronizers would release a ring_clk edge early
+FLOP_MODEL = "tb/models/DFFASRHQNx1_ASAP7_75t_R.v"
 COUNT = re.compile(r"^sched_monitor: memory (\d) enabled in (\d+) of (\d+) cycles, (\d+) of (\d+) with traffic$", re.M)
 
 
 def build(folder, cores):
     with open("designs/fei_top.json") as handle:
         design = json.load(handle)
-    sources = design["files"] + [MEMORY_MODEL] + design["bench"]["files"] + ["tb/sched_monitor.sv"]
+    sources = design["files"] + [MEMORY_MODEL, FLOP_MODEL] + design["bench"]["files"] + ["tb/sched_monitor.sv"]
     for path in sources + [KIT_CELLS]:
         if not os.path.exists(path):
             raise RuntimeError(f"{path} is missing")
