@@ -195,10 +195,11 @@ The findings whose test is a layout run were checked in the first full pass.
        +67.8 ps), and the routed tile's worst setup paths are port paths.
      - ``make tile-place`` and the tile's sign-off slack check
    * - R8
-     - Holds. In the build at ``f780225`` (run record *Min-delay arcs in
-       the timing views*), both levels pass sign-off and flat timing across
-       both passes in both modes (setup +14.8 ps at SS, hold +0.5 ps at FF;
-       tile to top +10.2 ps). The release build at ``9a2b601`` had missed
+     - Holds. In the build at ``0617e58`` (run record *Core reset fix of
+       the ring head*), both levels pass sign-off and flat timing across
+       both passes setup and hold at SS and FF in both modes (setup
+       +14.8 ps at SS, hold +2.2 ps at FF; tile to top hold +6.4 ps at FF).
+       The release build at ``9a2b601`` had missed
        hold at FF by 6.2 ps on 251 paths out of the tiles' ``pcs_data``
        registers, because the tile's model gave each output one arc from max
        analysis; the views now carry a min-delay arc beside it. Earlier
@@ -206,8 +207,7 @@ The findings whose test is a layout run were checked in the first full pass.
        views' derates), -10.0 ps into tile 7's scan inputs (closed by the
        scan inputs' window), -40.3 ps into the tiles' generator inputs
        (closed by the input register).
-     - ``make flat-timing`` in the build at ``f780225`` and in the clean
-       build at ``f22bae5``
+     - ``make flat-timing`` in the build at ``0617e58``
    * - R13
      - Holds. The eight memories in columns of three, three and two fit the
        strip with their halos, each column's pins facing east into a gap of

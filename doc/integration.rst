@@ -9,12 +9,10 @@ north edge. The host's register ring, the resets and the test ports enter at
 the west end. This chapter gives what the chip needs to place, clock, supply
 and connect the block.
 
-The figures come from the build at commit ``f780225`` (run record *Min-delay
-arcs in the timing views*), which took the tile's stages from the release
-build of ``9a2b601`` and built the top again on the tile's new views. The
-clean build at ``f22bae5`` (run record *Clean build at f22bae5*), one
-``make signoff`` from a fresh clone, wrote the same reports and netlists byte
-for byte. Outline, pins, supply and scan chains are those of the release
+The figures come from the build at commit ``0617e58`` (run record *Core
+reset fix of the ring head*), one ``make signoff`` with an empty build
+folder. Its tile is that of the clean build at ``f22bae5``, with the same
+reports. Outline, pins, supply and scan chains are those of the release
 build.
 
 Outline and placement
@@ -113,8 +111,8 @@ Clocks
      - the ring side of the head only
 
 The insertion delays below were written by ``make insertion``
-(``scripts/clock_insertion.tcl``) in the build at ``f780225`` (run record
-*Min-delay arcs in the timing views*): both levels linked
+(``scripts/clock_insertion.tcl``) in the build at ``0617e58`` (run record
+*Core reset fix of the ring head*): both levels linked
 flat with their extracted parasitics, one corner a session, under the
 functional constraints (``BUFx4_ASAP7_75t_R`` driving each clock port). Each
 figure is the rising clock edge at a pin, midway between its early and late
@@ -129,11 +127,11 @@ its clock net inside the tile.
      - TT
      - FF
    * - ``core_clk`` to the top's 617 registers
-     - 896.5 to 1056.1, mean 934.3
-     - 660.0 to 789.2, mean 688.7
-     - 522.7 to 635.0, mean 546.6
+     - 922.0 to 1067.0, mean 951.4
+     - 677.1 to 796.2, mean 700.0
+     - 535.4 to 639.8, mean 554.7
    * - ``core_clk`` to the eight tile clock pins
-     - 262.7 to 289.6
+     - 262.8 to 289.6
      - 203.2 to 227.7
      - 169.8 to 192.3
    * - tile clock pin to the tiles' 77,072 registers
@@ -141,17 +139,17 @@ its clock net inside the tile.
      - 342.7 to 441.6, mean 388.3
      - 271.3 to 352.7, mean 309.0
    * - ``core_clk`` to the tiles' registers
-     - 728.0 to 889.3, mean 803.7
+     - 728.1 to 889.4, mean 803.8
      - 545.9 to 669.2, mean 602.7
-     - 441.2 to 545.0, mean 489.0
+     - 441.1 to 544.9, mean 489.0
    * - ``core_clk`` to the eight memory clock pins
-     - 923.9 to 1004.2
-     - 686.4 to 748.0
-     - 547.8 to 599.0
+     - 952.1 to 1049.6
+     - 704.8 to 782.5
+     - 561.0 to 627.7
    * - ``ring_clk`` to the head's 326 registers
-     - 176.5 to 202.4, mean 195.7
-     - 127.4 to 146.7, mean 142.1
-     - 100.8 to 116.3, mean 112.8
+     - 187.2 to 203.5, mean 197.2
+     - 135.0 to 147.5, mean 143.2
+     - 106.2 to 116.9, mean 113.6
 
 The Liberty views are written with propagated clocks, so their arcs count from
 the clock ports and already hold these delays.
@@ -307,7 +305,7 @@ hold 400 flops or fewer.
 The lengths are those of the flows' stitch reports (``scan_chains.txt`` of
 each level), the same in both builds. The block has 208 ``scan_in`` and 208
 ``scan_out`` bits. ``make scan-sim`` shifted through all 208 chains of the
-final netlists of the build at ``f780225`` (836 shift cycles, 95,930 bits compared, 0
+final netlists of the build at ``0617e58`` (836 shift cycles, 95,930 bits compared, 0
 mismatching).
 
 Supply
@@ -468,18 +466,17 @@ pass the neighbouring arrays.
 
 ``make pin-order`` writes the files again from the top's final database into
 ``$(BUILD)/handoff/pins``, and ``make pin-order-check`` fails on any
-difference from ``handoff/pins``. In the build at ``f780225`` the written
+difference from ``handoff/pins``. In the build at ``0617e58`` the written
 files match the committed ones.
 
 Open items
 ----------
 
-In the build at ``f780225`` and again in the clean build at ``f22bae5``,
-``signoff`` gives SIGNOFF PASS at both levels, and flat timing across both
-levels passes in both modes at SS and FF (setup +14.8 ps at SS, hold +0.5 ps
-at FF). ``signoff run --release`` on the clean build, at ``8731136``, gives
-SIGNOFF PASS at both levels. One item is open, with its figure in the project's list of open
-sign-off items:
+In the build at ``0617e58``, ``signoff`` gives SIGNOFF PASS at both levels,
+and flat timing across both levels passes setup and hold at SS and FF in both
+modes (setup +14.8 ps at SS, hold +2.2 ps at FF at worst). ``signoff run --release`` gives SIGNOFF PASS for the tile, and the top's
+release run is not recorded for this build. One
+item is open, with its figure in the project's list of open sign-off items:
 
 * The tile's utilization is 53.0% against its target of 52% (run record
   *Tile utilization: three attempts*).
@@ -490,5 +487,6 @@ Beyond those, the hand-off itself has these gaps:
 * The memory's timing and power rest on its typical-only abstract model, so
   the top's SS and FF models and its IR figures are estimates.
 * The shift mode has no Liberty view, and no capture mode is constrained.
-* The top's worst hold is +0.5 ps at FF, in its own sign-off and flat, from
-  ``u_head.scratch[23]_reg`` to ``mem_wdata[55]_reg``.
+* The top's worst hold is +3.7 ps at FF in its own sign-off, from
+  ``u_head.u_outbound.entries[26]_reg`` to the scan input of
+  ``fwd_data[71]_reg``.

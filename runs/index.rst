@@ -438,3 +438,33 @@ given once the design is routed.
      - 0
      -
      - Clean build at f22bae5
+   * - build-0617e58
+     - fei_tile
+     - final, sign-off PASS, empty build folder
+     - +14.5
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 8,889
+     - Core reset fix of the ring head
+   * - build-0617e58
+     - fei_top
+     - final, sign-off PASS, empty build folder
+     - +14.9
+     - 0.0
+     - +3.7
+     - 0
+     - 0
+     - 2,697
+     - Core reset fix of the ring head
+   * - build-0617e58
+     - both, flat
+     - final, ``make flat-timing`` passes setup and hold at SS and FF
+     - +14.8
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     -
+     - Core reset fix of the ring head

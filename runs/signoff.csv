@@ -19,16 +19,16 @@ fei_top,bench_latency_cycles,11
 fei_top,bench_power_from_ns,6413
 fei_top,bench_power_to_ns,9326
 fei_top,bench_throughput_pct,100
-fei_top,cell_area_um2,2713.16
+fei_top,cell_area_um2,2696.85
 fei_top,core_area_um2,189147
 fei_top,die_area_um2,190259
-fei_top,excepted_endpoints,440
+fei_top,excepted_endpoints,650
 fei_top,exceptions,16
-fei_top,hold_slack_ns,0.000481
+fei_top,hold_slack_ns,0.003687
 fei_top,max_delays_ns,11
 fei_top,period_ns,1
-fei_top,power_mw,332.164
-fei_top,setup_slack_ns,0.018801
-fei_top,synth_cells,4439
+fei_top,power_mw,332.107
+fei_top,setup_slack_ns,0.014864
+fei_top,synth_cells,4451
 fei_top,timed_endpoints,25332
-fei_top,wire_length_um,185766
+fei_top,wire_length_um,185248

@@ -9,64 +9,73 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![routed strip, clean build at f22bae5, one colour a metal layer](runs/img/fei_top_route.png)
+![routed strip, build at 0617e58, one colour a metal layer](runs/img/fei_top_route_0617e58.png)
 
 ## Status
 
-The figures below come from the clean build at commit `f22bae5` (run record
-*Clean build at f22bae5*): one `make signoff NUM_THREADS=11 SIDE_JOBS=4
-SIGNOFF_RECORD=1` in a fresh clone whose build folder started empty. Its
-reports and netlists are byte for byte those of the earlier build at
-`f780225`. `signoff run --release` on that build at `8731136` (same flow
-inputs) gives SIGNOFF PASS at both levels. The commits after
-`f22bae5` add tests, documents and the tile bench's entry in the tile's
-sign-off configuration, and change no input of the flow; the
-mutant and coverage figures below come from `signoff run --only
-bench,coverage,mutants` on those commits (run record *Mutants and
-coverage*).
+The figures below come from the build at commit `0617e58` (run record *Core
+reset fix of the ring head*): one `make signoff NUM_THREADS=11 SIDE_JOBS=4
+SIGNOFF_RECORD=1` on a checkout with no local change, in a build folder that
+started empty this session (the tile's stages had run in it just before,
+from the same tile inputs). It carries the ring head's core reset fix, the
+reset path check and the setup and hold checks at both corners of flat
+timing. The tile's inputs are those of the clean build at `f22bae5`, and its
+sign-off figures equal that build's. CI (`.ci/run` in a fresh clone with an
+empty HOME) passes at `d842718`: 9 passed.
 
 `signoff` gives **SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and
-flat timing across both levels passes in both modes at SS and FF (setup
-+14.8 ps, hold +0.5 ps). The reset and scan shift simulations, the views,
-the pin order check and every measurement but the tile's utilization pass.
+flat timing across both levels passes setup and hold at SS and FF in both
+modes (setup +14.8 ps, hold +2.2 ps at worst). The reset path check of flat
+timing holds each reset pin's path through the other domain's synchronizer
+to the ring queues under one core period (latest 850.1 ps at SS, against
+1,000 ps). The reset and scan shift simulations, the views, the pin order
+check and every measurement but the tile's utilization pass. The schedule
+enable measurement and the power split passed on this build once their
+simulation had a working model of the synchronizers' flop (commit
+`d842718`).
+
+`signoff run --release` on this build gives SIGNOFF PASS fei_tile (28
+passed). The top's release run had not finished when these figures were
+committed, so its release bars are not claimed for this build.
 
 The design is therefore not signed off as a whole. Open, in
 `signoff/pending`: the tile's utilization (53.0% against 52%), after three
 attempts that did not close it (run record *Tile utilization: three
-attempts*). Weaknesses still listed: the top's worst hold is +0.5 ps (a
-scratch register of the head), and three surviving mutants that a
+attempts*). Weaknesses still listed: three surviving mutants that a
 side-by-side simulation found to change no port (tile 103, top 3 and 5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 100% of words | 100% | `signoff` bench, build `f22bae5` |
-| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `f22bae5` |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `f22bae5` |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,086 as `signoff` counts (buffers and ties aside), 26,815 placed with port, clock and hold buffers | `make signoff` at `f22bae5` |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `f22bae5` |
-| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +18.8 ps at SS, hold +0.48 ps at FF, SIGNOFF PASS; flat: setup +14.8 ps at SS (func), +325.3 ps (shift), hold +0.5 ps at FF in both modes | `signoff` of the top and `make flat-timing`, `f22bae5` |
-| Port skew | at most 50 ps | tile 47.6 ps, top 30.0 ps at SS | `signoff`, `f22bae5` |
-| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 1.234% on VSS (0.908% VDD); sum 1.873% at 1.25 times full load | `signoff` and `make measure-ir`, `f22bae5` |
-| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `f22bae5` |
-| Partial-load power | at most 30% of full load | 26.4% whole design | `make measure-power`, `f22bae5` |
-| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `f22bae5` |
-| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched`, `f22bae5` |
-| SLVT cells | at most 28% per level | tile 4.01%, top 1.50% | `make measure-slvt`, `f22bae5` |
-| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `f22bae5` |
-| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `f22bae5` |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 95% with its own bench (90% by the top's bench alone, which binds at a release), top 93% and 100% | `signoff --only mutants` at `10a8254` (tile) and `5f9e406` (top) |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 100% with its own bench (99.4% of branches by the top's bench alone), top 100% and 99.3% | `signoff --only coverage` at `10a8254` and `5f9e406` |
+| Throughput | 100% of words | 100% | `signoff` bench, build `0617e58` |
+| Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `0617e58` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `0617e58` |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,100 as `signoff` counts (buffers and ties aside), 26,585 in the final netlist with port, clock and hold buffers | `make signoff` at `0617e58` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `0617e58` |
+| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +14.9 ps at SS, hold +12.1 ps at SS and +3.7 ps at FF, SIGNOFF PASS | `signoff` of the top, `0617e58` |
+| Setup and hold, flat across both levels | no negative slack | func: setup +14.8 ps at SS and +284.8 ps at FF, hold +9.4 ps at SS and +2.2 ps at FF; shift: setup +424.3 ps at SS and +717.9 ps at FF, hold +9.4 ps at SS and +2.2 ps at FF | `make flat-timing`, `0617e58` |
+| Reset pin to the other domain's queue registers | under one core period | func: 850.1 ps at SS, 407.1 ps at FF (1,000 ps); shift: 807.5 ps at SS, 397.7 ps at FF (10,000 ps) | `make flat-timing`, `0617e58` |
+| Port skew | at most 50 ps | tile 47.6 ps, top 26.3 ps at SS | `signoff`, `0617e58` |
+| Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 0.954% on VSS (0.892% VDD); sum 1.524% at 1.25 times full load | `signoff` and `make measure-ir`, `0617e58` |
+| Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `0617e58` |
+| Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power`, `0617e58` |
+| Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `0617e58` |
+| Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched` at `d842718` on the build at `0617e58` |
+| SLVT cells | at most 28% per level | tile 4.01%, top 1.33% | `make measure-slvt`, `0617e58` |
+| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `0617e58` |
+| Top channels | at most 12 um | 10.368 um | `make measure-channels`, `0617e58` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 95% with its own bench (90% by the top's bench alone, which binds at a release), top 93% and 100% | `signoff` at `0617e58` |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 100% with its own bench (99.4% of branches by the top's bench alone), top 100% and 99.3% | `signoff` at `0617e58` |
 
-## Release 1.0
+## Release
 
-Tag `v1.0` marks the commit that records the release build, one
-`make signoff` from a clean checkout at `9a2b601` (run record *Release build
-at 9a2b601*). Signed off there by `signoff`: each level alone, with the tiles
-timed on their views at the top, also with `--release`. Not signed off
-there: the design flat across both levels (hold -6.2 ps at FF out of the
-tiles, closed since in the build at `f780225`) and the tile's utilization
-target (53.0%). The hand-off views are build products of `make views` and
-are not committed.
+The release candidate is the build at `0617e58` described above.
+`signoff run --release` on it gives SIGNOFF PASS fei_tile (28 passed); the
+top's release run is not recorded yet. At a release only each level's own bench counts, so the tile's
+control mutants are 18 of 20 there (survivors 103 and 108) and the top's
+ring reset sweep is left out. The design is not released as a whole while
+the tile's utilization stays open. Tag `v1.0` marks the earlier release
+build, at `9a2b601` (run record *Release build at 9a2b601*). The hand-off
+views are build products of `make views` and are not committed.
 
 ## Layout of the repository
 
@@ -74,7 +83,7 @@ are not committed.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, the tile's own bench, the memory's simulation model, reset and scan simulations |
+| `tb/` | top-level testbench, the tile's own bench, the core reset sweep of the ring head, models of the memory and of the synchronizers' flop, reset and scan simulations |
 | `model/` | reference model and the generator of the directed cases |
 | `tests/` | self-tests of the model, the measurements and the views' arcs, and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -116,7 +125,7 @@ Other targets: `make tile-final` and `make top-final` (each level to GDS),
 `make tile-views` (the tile's LEF and Liberty for the top, one corner a
 session), `make check-tile` and `make check-top` (floorplan and scan
 targets), `make reset-sim`, `make scan-sim`, `make flat-timing` (both levels linked
-flat, both modes at SS and FF), `make insertion` (the clock insertion delays
+flat, setup and hold in both modes at SS and FF, and the reset path check), `make insertion` (the clock insertion delays
 of the integration notes, per corner) and
 `make measure` with its parts (`measure-slvt`, `measure-utilization`,
 `measure-channels`, `measure-gating`, `measure-sched`, `measure-power`,
