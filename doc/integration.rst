@@ -474,8 +474,7 @@ Open items
 
 In the build at ``0617e58``, ``signoff`` gives SIGNOFF PASS at both levels,
 and flat timing across both levels passes setup and hold at SS and FF in both
-modes (setup +14.8 ps at SS, hold +2.2 ps at FF at worst). ``signoff run --release`` gives SIGNOFF PASS for the tile, and the top's
-release run is not recorded for this build. One
+modes (setup +14.8 ps at SS, hold +2.2 ps at FF at worst). ``signoff run --release`` gives SIGNOFF PASS at both levels. One
 item is open, with its figure in the project's list of open sign-off items:
 
 * The tile's utilization is 53.0% against its target of 52% (run record

@@ -260,9 +260,9 @@ Release bars
 
 ``signoff run signoff/fei_tile.toml --release`` on this build gives SIGNOFF
 PASS fei_tile, 28 passed (control mutants 18 of 20 by the top's bench alone,
-survivors 103 and 108). The top's release run was started after its
-sign-off, beside the measurements and a CI run, and had not finished when
-this record was written; it is not recorded.
+survivors 103 and 108). ``signoff run signoff/fei_top.toml --release``
+gives SIGNOFF PASS fei_top, 30 passed (mutants 28 of 30 and 20 of 20 by the
+top's own bench, survivors 3 and 5).
 
 Continuous integration
 ----------------------

@@ -35,8 +35,7 @@ simulation had a working model of the synchronizers' flop (commit
 `d842718`).
 
 `signoff run --release` on this build gives SIGNOFF PASS fei_tile (28
-passed). The top's release run had not finished when these figures were
-committed, so its release bars are not claimed for this build.
+passed) and SIGNOFF PASS fei_top (30 passed).
 
 The design is therefore not signed off as a whole. Open, in
 `signoff/pending`: the tile's utilization (53.0% against 52%), after three
@@ -69,8 +68,8 @@ side-by-side simulation found to change no port (tile 103, top 3 and 5).
 ## Release
 
 The release candidate is the build at `0617e58` described above.
-`signoff run --release` on it gives SIGNOFF PASS fei_tile (28 passed); the
-top's release run is not recorded yet. At a release only each level's own bench counts, so the tile's
+`signoff run --release` on it gives SIGNOFF PASS fei_tile (28 passed) and
+SIGNOFF PASS fei_top (30 passed). At a release only each level's own bench counts, so the tile's
 control mutants are 18 of 20 there (survivors 103 and 108) and the top's
 ring reset sweep is left out. The design is not released as a whole while
 the tile's utilization stays open. Tag `v1.0` marks the earlier release
