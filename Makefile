@@ -51,7 +51,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 .PHONY: tile-stitch tile-cts tile-route tile-eco tile-final
 .PHONY: top top-synth top-scan top-floorplan top-pins top-pdn top-place
 .PHONY: top-stitch top-cts top-route top-eco top-vt top-final
-.PHONY: signoff ci ci-flow check-gating check-tile check-top clean-tile clean-top tile-views
+.PHONY: signoff ci ci-flow check-gating check-tile check-top check-widths check-line-ends clean-tile clean-top tile-views
 
 # tile
 TILE := $(BUILD)/fei_tile
@@ -184,6 +184,25 @@ check-tile:
 
 check-top:
 	$(TCLSH) scripts/check_floorplan.tcl fei_top $(TOP)/place.odb
+
+# pin and strap widths on each level's database, and the gaps at short
+# edges on M2 and M3 in each final GDS, over the whole die, since the
+# sign-off deck reads only some windows of a large die
+WIDTH_STAGE ?= final
+check-widths:
+	@status=0; \
+	for level in fei_tile fei_top; do \
+	  $(TCLSH) scripts/check_shape_widths.tcl $(BUILD)/$$level/$(WIDTH_STAGE).odb || status=1; \
+	done; \
+	exit $$status
+
+check-line-ends:
+	@status=0; \
+	for level in fei_tile fei_top; do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  python3 scripts/check_line_ends.py $(BUILD)/$$level/final.gds $(BUILD)/$$level/reports/line_ends.txt || status=1; \
+	done; \
+	exit $$status
 
 # share of flops behind clock gates, on the placed databases
 check-gating:

@@ -31,13 +31,15 @@ function_lane() {
 }
 
 flow_lane() {
-    step flow model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_measure.py tests/test_views_arcs.py || return 1
+    step flow model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_measure.py tests/test_views_arcs.py tests/test_line_ends.py || return 1
     step flow reset_sim make reset-sim || return 1
     step flow tile_flow make ci-flow NUM_THREADS=4 || return 1
     step flow tile_early signoff run signoff/fei_tile.toml --early build/fei_tile/place.odb \
         -j 4 --out build/signoff/ci_tile_early || return 1
     step flow tile_views make tile-views TILE_VIEW_STAGE=place NUM_THREADS=4 || return 1
     step flow top_synth make top-synth NUM_THREADS=4 || return 1
+    step flow top_pins make top-pins NUM_THREADS=4 || return 1
+    step flow shape_widths make check-widths WIDTH_STAGE=pins || return 1
     step flow top_early signoff run signoff/fei_top.toml --early build/fei_top/synth.v \
         -j 4 --out build/signoff/ci_top_early
 }
@@ -63,7 +65,7 @@ for result in "$logs"/*.result; do
 done
 
 # a lane that stopped early leaves its later steps unrun, which is a failure
-expected=9
+expected=11
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "ci: $((expected - passed - failed)) steps did not run"
     failed=$((failed + expected - passed - failed))

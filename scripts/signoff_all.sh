@@ -60,6 +60,8 @@ sides+=($!)
 sides+=($!)
 step views make views NUM_THREADS=1
 step pin_order_check make pin-order-check
+step shape_widths make check-widths
+step line_ends make check-line-ends
 wait "${sides[@]}"
 step measure make measure
 

@@ -65,7 +65,8 @@ foreach name [dict keys $edge_ports] {
 set east_of_3 [[[$block findInst u_tile3] getBBox] xMax]
 set west_of_4 [[[$block findInst u_tile4] getBBox] xMin]
 set clock_x [expr {($east_of_3 + $west_of_4) / 2.0 / $dbu}]
-place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0] -pin_size {0.048 0.384} -force_to_die_boundary
+set clock_pin_width [expr {double([[[[ord::get_db] getTech] findLayer $clock_pin_layer] getWidth]) / $dbu}]
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0] -pin_size [list $clock_pin_width 0.384] -force_to_die_boundary
 
 # ring, resets, mode and top scan ports on the west edge below the memories
 set west_ports {}
