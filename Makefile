@@ -76,7 +76,7 @@ tile-pins: tile-floorplan
 	  $(call env,fei_tile,$(TILE)/floorplan.odb,$(TILE)/pins.odb) $(OPENROAD_RUN) flow/fei_tile/pins.tcl)
 
 tile-pdn: tile-pins
-	$(call stage,fei_tile,pdn,$(TILE)/pdn.odb,$(TILE)/pins.odb flow/fei_tile/pdn.tcl $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,pdn,$(TILE)/pdn.odb,$(TILE)/pins.odb flow/fei_tile/pdn.tcl flow/scripts/pdn_pads.tcl $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/pins.odb,$(TILE)/pdn.odb) $(OPENROAD_RUN) flow/fei_tile/pdn.tcl)
 
 tile-place: tile-pdn
@@ -94,7 +94,7 @@ tile-cts: tile-stitch
 	  $(call env,fei_tile,$(TILE)/stitch.odb,$(TILE)/cts.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/fei_tile/cts.tcl)
 
 tile-route: tile-cts
-	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/scripts/route.tcl $(wildcard flow/fei_tile/route_options.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,route,$(TILE)/route.odb,$(TILE)/cts.odb flow/scripts/route.tcl flow/scripts/pdn_pads.tcl $(wildcard flow/fei_tile/route_options.tcl) constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/cts.odb,$(TILE)/route.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 tile-eco: tile-route
@@ -102,7 +102,7 @@ tile-eco: tile-route
 	  $(call env,fei_tile,$(TILE)/route.odb,$(TILE)/eco.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 tile-final: tile-eco
-	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/eco.odb flow/scripts/finish.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
+	$(call stage,fei_tile,final,$(TILE)/final.odb,$(TILE)/eco.odb flow/scripts/finish.tcl flow/scripts/pdn_pads.tcl constraints/fei_tile.func.sdc $(TILE_CONFIG) $(COMMON),\
 	  $(call env,fei_tile,$(TILE)/eco.odb,$(TILE)/final.odb) SDC=constraints/fei_tile.func.sdc $(OPENROAD_RUN) flow/scripts/finish.tcl)
 
 # the tile's views for the top, one corner a session
@@ -144,7 +144,7 @@ top-pins: top-floorplan
 	  $(call env,fei_top,$(TOP)/floorplan.odb,$(TOP)/pins.odb) $(OPENROAD_RUN) flow/fei_top/pins.tcl)
 
 top-pdn: top-pins
-	$(call stage,fei_top,pdn,$(TOP)/pdn.odb,$(TOP)/pins.odb flow/fei_top/pdn.tcl $(TOP_SHARED),\
+	$(call stage,fei_top,pdn,$(TOP)/pdn.odb,$(TOP)/pins.odb flow/fei_top/pdn.tcl flow/scripts/pdn_pads.tcl $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/pins.odb,$(TOP)/pdn.odb) $(OPENROAD_RUN) flow/fei_top/pdn.tcl)
 
 top-place: top-pdn
@@ -160,7 +160,7 @@ top-cts: top-stitch
 	  $(call env,fei_top,$(TOP)/stitch.odb,$(TOP)/cts.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/fei_top/cts.tcl)
 
 top-route: top-cts
-	$(call stage,fei_top,route,$(TOP)/route.odb,$(TOP)/cts.odb flow/scripts/route.tcl $(wildcard flow/fei_top/route_options.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
+	$(call stage,fei_top,route,$(TOP)/route.odb,$(TOP)/cts.odb flow/scripts/route.tcl flow/scripts/pdn_pads.tcl $(wildcard flow/fei_top/route_options.tcl) constraints/fei_top.func.sdc $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/cts.odb,$(TOP)/route.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/route.tcl)
 
 top-eco: top-route
@@ -175,7 +175,7 @@ top-vt: top-eco
 	  $(call env,fei_top,$(TOP)/eco.odb,$(TOP)/vt.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/eco_vt.tcl)
 
 top-final: top-vt
-	$(call stage,fei_top,final,$(TOP)/final.odb,$(TOP)/vt.odb flow/scripts/finish.tcl constraints/fei_top.func.sdc $(TILE)/final.gds $(TOP_SHARED),\
+	$(call stage,fei_top,final,$(TOP)/final.odb,$(TOP)/vt.odb flow/scripts/finish.tcl flow/scripts/pdn_pads.tcl constraints/fei_top.func.sdc $(TILE)/final.gds $(TOP_SHARED),\
 	  $(call env,fei_top,$(TOP)/vt.odb,$(TOP)/final.odb) SDC=constraints/fei_top.func.sdc $(OPENROAD_RUN) flow/scripts/finish.tcl)
 
 # floorplan and scan checks

@@ -99,8 +99,8 @@ Clocks
      - Shift mode
      - Serves
    * - ``core_clk``
-     - south edge at x = 474.780 um on M5, in the channel between tiles 3
-       and 4
+     - south edge at x = 474.780 um on M5, a pin 0.024 um wide and
+       0.384 um deep, in the channel between tiles 3 and 4
      - 1.0 GHz
      - 100 MHz
      - the tiles, the memories, the arbiter and the core side of the head
@@ -344,6 +344,12 @@ of VSS), listed in the pin order's area file.
    * - M1 and M2
      - tile and top
      - rails
+
+The via stacks from the M2 rails to the M5 straps land on M3 pads 0.09 um
+wide and 0.054 um tall. Pads 0.034 um tall, as pdngen draws them, have sides
+of 36 nm or less, which must stand 25 nm from the side of a wire, and the
+router keeps only 18 nm. At 0.054 um the sides count as long, and 18 nm is
+the rule.
 
 The limit of 3% static drop at 1.25 times full-load power is shared as 0.4%
 for the tile and 2.0% for the top at full load, since the drops add. Both are

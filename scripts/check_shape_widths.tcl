@@ -3,9 +3,9 @@
 # the width of every port pin, and of every supply shape on M4 to M7, against
 # the widths that the technology LEF allows on its layer (LEF58_WIDTHTABLE),
 # over the whole die
-# Supply shapes on M2 and M3 are left out: pdngen lands its via stacks on
-# 34 nm pads of M3, a width that the table lacks but no rule forbids. From M4
-# up the design rule manual forbids any width that is an even multiple of the
+# Supply shapes on M2 and M3 are left out, since the M3 pads of the grid's via
+# stacks take sizes that the table lacks but no rule forbids. From M4 up the
+# design rule manual forbids any width that is an even multiple of the
 # layer's minimum, which the table follows.
 
 # from a shell, the same file is run again inside OpenROAD

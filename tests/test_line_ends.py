@@ -1,9 +1,11 @@
 """scripts/check_line_ends.py on small layouts drawn here, in nanometres"""
 import pathlib
+import re
 import subprocess
 import sys
 
 import klayout.db as db
+import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CHECK = ROOT / "scripts" / "check_line_ends.py"
@@ -37,34 +39,33 @@ def run(tmp_path, gds):
 
 
 def test_legal_gaps_pass(tmp_path):
-    # long sides 18 nm apart, line ends 31 nm apart, a line end 25 nm from a long side
+    # long sides 18 nm apart, line ends 31 nm apart, a line end 25 nm from a long side,
+    # and line ends on adjacent tracks 20 nm apart corner to corner
     gds = draw(tmp_path / "legal.gds", [(0, 0, 1000, 18), (0, 36, 1000, 54), (1031, 0, 2000, 18),
-                                        (2000, 100, 3000, 118), (3025, -200, 3200, 400)])
+                                        (2000, 100, 3000, 118), (3025, -200, 3200, 400),
+                                        (0, 600, 1000, 618), (1012, 634, 2000, 652)])
     code, output = run(tmp_path, gds)
     assert code == 0, output
     assert "LINE END CHECK PASSED" in output
 
 
-def test_line_end_near_a_long_side_fails(tmp_path):
-    gds = draw(tmp_path / "side.gds", [(0, 0, 1000, 18), (1020, -200, 1200, 200)])
-    code, output = run(tmp_path, gds)
+# each case: M2 boxes and the marker that must be printed
+BROKEN = {
+    "line end near a long side": ([(0, 0, 1000, 18), (1020, -200, 1200, 200)], r"M2\.S\.2 20\.0 nm < 25 nm"),
+    "close line ends": ([(0, 0, 1000, 18), (1028, 0, 2000, 18)], r"M2\.S\.4 28\.0 nm < 31 nm"),
+    "30 nm wires end to end": ([(0, 0, 1000, 30), (1026, 0, 2000, 30)], r"M2\.S\.3 26\.0 nm < 27 nm"),
+    "18 and 30 nm wires end to end": ([(0, 0, 1000, 18), (1029, -6, 2000, 24)], r"M2\.S\.5 29\.0 nm < 31 nm"),
+    # 10 nm apart along the wires and 12 nm across, 15.6 nm corner to corner
+    "close corners": ([(0, 0, 1000, 18), (1010, 30, 2000, 48)], r"M2\.S\.6 1[56]\.\d nm < 20 nm"),
+}
+
+
+@pytest.mark.parametrize("case", sorted(BROKEN))
+def test_close_gaps_fail(tmp_path, case):
+    boxes, marker = BROKEN[case]
+    code, output = run(tmp_path, draw(tmp_path / "broken.gds", boxes))
     assert code == 1, output
-    assert "M2 short_to_long 20.0 nm < 25 nm" in output
-
-
-def test_close_line_ends_fail(tmp_path):
-    gds = draw(tmp_path / "tips.gds", [(0, 0, 1000, 18), (1028, 0, 2000, 18)])
-    code, output = run(tmp_path, gds)
-    assert code == 1, output
-    assert "M2 tiny_to_tiny 28.0 nm < 31 nm" in output
-
-
-def test_middle_edges_fail(tmp_path):
-    # 30 nm wide wires end to end
-    gds = draw(tmp_path / "middle.gds", [(0, 0, 1000, 30), (1026, 0, 2000, 30)])
-    code, output = run(tmp_path, gds)
-    assert code == 1, output
-    assert "M2 middle_to_middle 26.0 nm < 27 nm" in output
+    assert re.search(marker, output), output
 
 
 def test_every_placement_of_a_cell_counts(tmp_path):

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/../scripts/pdn_pads.tcl
 
 read_checkpoint [flow_env IN]
 set_thread_count [flow_env NUM_THREADS 4]
@@ -21,5 +22,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
+stretch_m3_pads
 
 write_checkpoint [flow_env OUT]

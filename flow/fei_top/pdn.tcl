@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../scripts/common.tcl
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/../scripts/pdn_pads.tcl
 
 read_checkpoint [flow_env IN]
 set_thread_count [flow_env NUM_THREADS 4]
@@ -217,6 +218,7 @@ define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains COR
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+stretch_m3_pads
 
 # bump pins and feed points
 # the pieces of a net's two straps under each of its pads become the net's

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/pdn_pads.tcl
 set level [flow_env LEVEL]
 source [file dirname [info script]]/../$level/config.tcl
 
@@ -11,6 +12,7 @@ set flow_corners {ss ff}
 read_platform $flow_corners [level_macros $level $flow_corners]
 read_checkpoint [flow_env IN]
 set_platform_rc
+puts "finish: [remove_m3_pad_guards] pad guards taken off"
 
 # fill
 # fillers only, since decaps placed after routing can break spacing to wires,

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/pdn_pads.tcl
 set level [flow_env LEVEL]
 source [file dirname [info script]]/../$level/config.tcl
 # the level's router bounds, kept apart from its config so that changing
@@ -18,6 +19,7 @@ read_checkpoint [flow_env IN]
 set_platform_dont_use
 set_platform_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "route: [guard_m3_pads] M3 pads guarded"
 
 # scan_en free, as in the tree stage
 set ::clock_tree_built 1

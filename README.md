@@ -105,15 +105,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the self-tests of the model, the measurements and the views' min-delay
-arcs, the four-state reset simulation,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement with the floorplan check, and
-`signoff run --early` on the placed tile and on the top's netlist.
+It runs the self-tests of the model, the measurements, the views' min-delay
+arcs and the line end check, the four-state reset simulation,
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile flow through placement with the floorplan check,
+`signoff run --early` on the placed tile and on the top's netlist, and the
+top's flow through its pins stage with the shape width check on both levels'
+pins.
 
 `make signoff` builds both levels from a clean checkout to GDS (the tile
 first, then its views, then the top), runs `signoff` on each, the reset and
-scan shift simulations, flat timing, the hand-off views, the pin order check
-and the measurements. It takes hours and runs outside CI. With
+scan shift simulations, flat timing, the hand-off views, the pin order check,
+the shape width and line end checks and the measurements. It takes hours and runs outside CI. With
 `SIGNOFF_RECORD=1` both sign-off runs write their figures to
 `runs/signoff.csv` (`signoff run --record`), for a build whose figures are
 committed as the record.
@@ -131,5 +133,11 @@ of the integration notes, per corner) and
 `measure-power-split`, `measure-ir`), `make views` (GDS, LEF, Liberty at SS,
 TT and FF, netlist, SPEF and SDCs of both levels, into `build/views`) and
 `make pin-order` and `make pin-order-check` (the top's pin order for the
-neighbouring arrays, compared with `handoff/pins`). `BUILD=DIR` moves the
+neighbouring arrays, compared with `handoff/pins`), `make check-widths` (every
+port pin, and every supply shape on M4 to M7, at a width of its layer's table
+in the technology LEF) and `make check-line-ends` (the gaps at short edges on
+M2 and M3, against the design rule manual's spacing by edge length). The last
+two read the whole die: `signoff` runs the flow's KLayout deck on a share of
+the die's 10 um windows only, and that deck passes a short edge that faces a
+long one or another short one at any gap. `BUILD=DIR` moves the
 build folder.
