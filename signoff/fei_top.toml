@@ -38,11 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
-# a core reset swept across a response's arrival at the ring side
+# a core reset swept across a response's arrival at the ring side, and bytes
+# without a sop after a ring reset that cut a request short
 [[extra_bench]]
 top = "fei_ring_reset_tb"
 files = ["tb/fei_ring_reset_tb.sv"]
-plusargs = ["+ring_phase_ps=3700", "+ring_phase_ps=8130"]
+plusargs = ["+ring_phase_ps=3700", "+ring_phase_ps=8130", "+ring_phase_ps=3700 +stray"]
 
 [power]
 workload = "test=$workload"

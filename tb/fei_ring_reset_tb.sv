@@ -9,6 +9,12 @@
 // answer must be the new read's. Each sweep runs for a read of the head
 // (node 0) and of tile 0 (node 1); the first ring_clk edge falls at
 // +ring_phase_ps, so the two runs meet the core clock at other phases.
+//
+// With +stray the bench checks a ring reset alone instead: a request cut
+// short by the reset is dropped, and bytes that follow no sop are dropped.
+// It sends five bytes of a read of node 0, resets the ring side once the head
+// has taken them, then sends seven bytes without a sop and a whole read, and
+// requires exactly one response, the read's.
 module fei_ring_reset_tb;
 
   timeunit 1ns;
@@ -145,6 +151,8 @@ module fei_ring_reset_tb;
   // edge and taken at a positive edge with ring_in_ready high
 
   logic [7:0] tx_bytes [8];
+  int tx_length = 8;
+  bit tx_sop = 1;
   int tx_count = 0;
   bit tx_busy = 0;
   realtime tx_done_at = 0;
@@ -156,13 +164,13 @@ module fei_ring_reset_tb;
   always @(negedge ring_clk) begin
     ring_in_valid = tx_busy;
     ring_in_data = tx_busy ? tx_bytes[tx_count] : 8'h00;
-    ring_in_sop = tx_busy && tx_count == 0;
+    ring_in_sop = tx_busy && tx_sop && tx_count == 0;
   end
 
   always @(posedge ring_clk) begin
     if (tx_busy && ring_in_valid && ring_in_ready) begin
       tx_count++;
-      if (tx_count == 8) begin
+      if (tx_count == tx_length) begin
         tx_busy = 0;
         tx_count = 0;
         tx_done_at = $realtime;
@@ -170,23 +178,26 @@ module fei_ring_reset_tb;
     end
   end
 
-  task automatic send_read(int node, logic [15:0] addr);
+  // up to 8 bytes, with a sop on the first one or on none
+  task automatic send_bytes(logic [7:0] values [$], bit first_sop);
     realtime limit;
-    tx_bytes[0] = 8'h00;
-    tx_bytes[1] = 8'(node);
-    tx_bytes[2] = addr[15:8];
-    tx_bytes[3] = addr[7:0];
-    for (int i = 4; i < 8; i++) tx_bytes[i] = 8'h00;
+    foreach (values[i]) tx_bytes[i] = values[i];
+    tx_length = values.size();
+    tx_sop = first_sop;
     tx_count = 0;
     tx_busy = 1;
     limit = $realtime + 2us;
     while (tx_busy) begin
       @(posedge core_clk);
       if ($realtime > limit) begin
-        fail($sformatf("read of node %0d address 0x%04h not taken within 2 us", node, addr));
+        fail($sformatf("%0d bytes not taken within 2 us", values.size()));
         tx_busy = 0;
       end
     end
+  endtask
+
+  task automatic send_read(int node, logic [15:0] addr);
+    send_bytes('{8'h00, 8'(node), addr[15:8], addr[7:0], 8'h00, 8'h00, 8'h00, 8'h00}, 1);
   endtask
 
   // ring_out, sampled at the negative edge after the positive edge that sent it
@@ -283,6 +294,31 @@ module fei_ring_reset_tb;
     end
   endtask
 
+  // bytes without a sop after a ring reset that cut a request short
+  task automatic stray_bytes();
+    int count_before;
+    send_bytes('{8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, 1);
+    // the reset empties the inbound queue, so the head takes all five first
+    repeat (40) @(posedge core_clk);
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    #0.7;
+    ring_rst_n = 1;
+    wait_ready();
+    count_before = responses;
+    send_bytes('{8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77}, 0);
+    send_read(0, 16'h0000);
+    wait_response(count_before + 1, 3000, "the read after the stray bytes");
+    settle();
+    repeat (200) @(posedge core_clk);
+    if (responses != count_before + 1) begin
+      fail($sformatf("%0d responses to one read, bytes without a sop after a ring reset were answered",
+                     responses - count_before));
+    end else if (last_response !== {8'h00, 8'h80, 16'h0000, ID}) begin
+      fail($sformatf("answer to the read after the stray bytes is %016h", last_response));
+    end
+  endtask
+
   // the sweep
 
   real sop_delay_ns [2];
@@ -305,6 +341,14 @@ module fei_ring_reset_tb;
     repeat (5) @(posedge core_clk);
     live = 1;
     wait_ready();
+
+    if ($test$plusargs("stray")) begin
+      stray_bytes();
+      $display("responses %0d, mismatches %0d", responses, error_count);
+      if (error_count == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d mismatches)", error_count);
+      $finish;
+    end
 
     // calibration: the time from a read's last byte to its sop
     foreach (nodes[n]) begin

@@ -1760,7 +1760,6 @@ module fei_tb;
 
   task automatic run_ring();
     int addr;
-    longint responses_before;
     int head_unmapped[$];
     int ports[$];
     head_unmapped = '{'h0002, 'h0FFF, 'h2000, 'h8001, 'hFFFF};
@@ -1864,26 +1863,6 @@ module fei_tb;
     for (int k = 0; k < 3; k++) begin
       ring_reset_alone();
       cycles(37 * k);
-    end
-
-    // bytes without a start after a ring reset that cut a request short
-    raw_bytes('{8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, 1);
-    ring_wait();
-    // let the head take all five bytes in, since the reset empties the inbound queue
-    cycles(20);
-    ring_rst_n = 0;
-    drop_ring_traffic();
-    raw_bytes('{8'h11, 8'h22, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77}, 0);
-    rd(0, 'h0001);
-    responses_before = responses;
-    repeat (4) @(posedge ring_clk);
-    #0.7;
-    ring_rst_n = 1;
-    ring_release_cycle = cycle;
-    ring_wait();
-    if (responses != responses_before + 1) begin
-      fail($sformatf("%s ring cycle %0d: %0d responses to one request, bytes without a start after a ring reset were answered",
-                     test_name, cycle, responses - responses_before));
     end
   endtask
 
