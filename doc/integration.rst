@@ -478,13 +478,20 @@ files match the committed ones.
 Open items
 ----------
 
-In the build at ``0617e58``, ``signoff`` gives SIGNOFF PASS at both levels,
-and flat timing across both levels passes setup and hold at SS and FF in both
-modes (setup +14.8 ps at SS, hold +2.2 ps at FF at worst). ``signoff run --release`` gives SIGNOFF PASS at both levels. One
-item is open, with its figure in the project's list of open sign-off items:
+In the build at ``2964150`` (run record *Clock pin width and gaps at short
+edges*), ``signoff`` gives SIGNOFF PASS at both levels, and the whole-die
+shape width and line end checks pass at both levels. Two items are open,
+with their figures in the project's list of open sign-off items:
 
+* Flat timing fails hold at SS in both modes on 294 paths from the tiles'
+  registers to the top's ``pcs`` output ports, by up to 7.5 ps, which the
+  top's sign-off on the tiles' views passes.
 * The tile's utilization is 53.0% against its target of 52% (run record
   *Tile utilization: three attempts*).
+
+The other figures of these notes (clock insertion, scan shift, supply drop)
+come from the build at ``0617e58``, whose tile and top came from the same
+synthesized netlists.
 
 Beyond those, the hand-off itself has these gaps:
 
@@ -492,6 +499,5 @@ Beyond those, the hand-off itself has these gaps:
 * The memory's timing and power rest on its typical-only abstract model, so
   the top's SS and FF models and its IR figures are estimates.
 * The shift mode has no Liberty view, and no capture mode is constrained.
-* The top's worst hold is +3.7 ps at FF in its own sign-off, from
-  ``u_head.u_outbound.entries[26]_reg`` to the scan input of
-  ``fwd_data[71]_reg``.
+* The top's worst hold is +1.3 ps at FF in its own sign-off in the build at
+  ``2964150``.

@@ -468,3 +468,33 @@ given once the design is routed.
      - 0
      -
      - Core reset fix of the ring head
+   * - build-2964150
+     - fei_tile
+     - final, sign-off PASS, empty build folder, M3 pads stretched and guarded
+     - +4.6
+     - 0.0
+     - +3.9
+     - 0
+     - 0
+     - 8,892
+     - Clock pin width and gaps at short edges
+   * - build-2964150
+     - fei_top
+     - final, sign-off PASS, empty build folder
+     - +8.5
+     - 0.0
+     - +1.3
+     - 0
+     - 0
+     - 2,519
+     - Clock pin width and gaps at short edges
+   * - build-2964150
+     - both, flat
+     - final, ``make flat-timing`` fails hold at SS (294 paths into the ``pcs`` ports)
+     - +4.6
+     - 0.0
+     - -7.5
+     - 0
+     - 0
+     -
+     - Clock pin width and gaps at short edges

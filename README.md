@@ -9,66 +9,76 @@ placed eight times in the top (`fei_top`), which holds eight 256x64 schedule
 memories, the fetch arbiter and the head of a byte-wide register ring. The
 target is ASAP7 at 1.0 GHz at the SS corner.
 
-![routed strip, build at 0617e58, one colour a metal layer](runs/img/fei_top_route_0617e58.png)
+![routed strip, build at 2964150, one colour a metal layer](runs/img/fei_top_route_2964150.png)
 
 ## Status
 
-The figures below come from the build at commit `0617e58` (run record *Core
-reset fix of the ring head*): one `make signoff NUM_THREADS=11 SIDE_JOBS=4
-SIGNOFF_RECORD=1` on a checkout with no local change, in a build folder that
-started empty this session (the tile's stages had run in it just before,
-from the same tile inputs). It carries the ring head's core reset fix, the
-reset path check and the setup and hold checks at both corners of flat
-timing. The tile's inputs are those of the clean build at `f22bae5`, and its
-sign-off figures equal that build's. CI (`.ci/run` in a fresh clone with an
-empty HOME) passes at `d842718`: 9 passed.
+The layout figures below come from the build at commit `2964150` (run
+record *Clock pin width and gaps at short edges*): one `make signoff
+NUM_THREADS=11 SIDE_JOBS=4 SIGNOFF_RECORD=1` started on a checkout with no
+local change, in a build folder that started empty this session. It carries
+the top's clock pin at the M5 minimum width, the stretched and guarded M3
+pads of the supply via stacks, and the whole-die shape width and line end
+checks. The top's sign-off read the extra bench and configuration of
+`b1e48a0`, which landed during the run and touch no flow input. The tile's
+sign-off ran again, alone, after that commit had restored the locked top
+bench. CI (`.ci/run` in a fresh clone with an empty HOME) passes at
+`2964150`: 11 passed.
 
-`signoff` gives **SIGNOFF PASS fei_tile** and **SIGNOFF PASS fei_top**, and
-flat timing across both levels passes setup and hold at SS and FF in both
-modes (setup +14.8 ps, hold +2.2 ps at worst). The reset path check of flat
-timing holds each reset pin's path through the other domain's synchronizer
-to the ring queues under one core period (latest 850.1 ps at SS, against
-1,000 ps). The reset and scan shift simulations, the views, the pin order
-check and every measurement but the tile's utilization pass. The schedule
-enable measurement and the power split passed on this build once their
-simulation had a working model of the synchronizers' flop (commit
-`d842718`).
+`signoff` gives **SIGNOFF PASS fei_tile** (27 passed) and **SIGNOFF PASS
+fei_top** (29 passed). The shape width
+and line end checks pass on both levels over the whole die (0 pins or supply
+shapes off their layer's widths, 0 gaps at short edges on M2 and M3). The
+sign-off's deck ran on 396 of the top's 1,978 windows and 38 of the tile's
+189. `signoff run --only drc --seed 3` on the top, whose windows cover the
+place of the old clock pin, had not finished when these figures landed. The
+reset and scan shift simulations, the views and the pin order check pass.
 
-`signoff run --release` on this build gives SIGNOFF PASS fei_tile (28
-passed) and SIGNOFF PASS fei_top (30 passed).
+Flat timing across both levels fails hold at SS in both modes: 294 paths
+from the tiles' registers to the top's `pcs` output ports miss by up to
+7.5 ps against the port budget, while the top's own sign-off on the tiles'
+views passes them. Setup passes in every session (+4.6 ps at SS in func), and
+so does hold at FF (+0.7 ps). The measurements were not run again on this
+build, so their figures below are those of the build at `0617e58`.
 
 The design is therefore not signed off as a whole. Open, in
-`signoff/pending`: the tile's utilization (53.0% against 52%), after three
-attempts that did not close it (run record *Tile utilization: three
-attempts*). Weaknesses still listed: three surviving mutants that a
-side-by-side simulation found to change no port (tile 103, top 3 and 5).
+`signoff/pending`: the flat hold miss at SS above, and the tile's
+utilization (53.0% against 52%, run record *Tile utilization: three
+attempts*). Weaknesses still listed: the surviving mutants that a
+side-by-side simulation found to change no port (tile 103, top 3 and 5), and
+the stray-byte test of the ring head, which stands in the top's extra bench
+because the top's bench is locked, and so does not count at a release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% of words | 100% | `signoff` bench, build `0617e58` |
 | Latency, input pin to output pin | at most 12 cycles | 11 | `signoff` bench, `0617e58` |
-| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,348 placed | `make signoff` at `0617e58` |
-| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,100 as `signoff` counts (buffers and ties aside), 26,585 in the final netlist with port, clock and hold buffers | `make signoff` at `0617e58` |
-| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +14.5 ps at SS, hold +2.2 ps at FF, SIGNOFF PASS | `signoff` of the tile, `0617e58` |
-| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +14.9 ps at SS, hold +12.1 ps at SS and +3.7 ps at FF, SIGNOFF PASS | `signoff` of the top, `0617e58` |
-| Setup and hold, flat across both levels | no negative slack | func: setup +14.8 ps at SS and +284.8 ps at FF, hold +9.4 ps at SS and +2.2 ps at FF; shift: setup +424.3 ps at SS and +717.9 ps at FF, hold +9.4 ps at SS and +2.2 ps at FF | `make flat-timing`, `0617e58` |
-| Reset pin to the other domain's queue registers | under one core period | func: 850.1 ps at SS, 407.1 ps at FF (1,000 ps); shift: 807.5 ps at SS, 397.7 ps at FF (10,000 ps) | `make flat-timing`, `0617e58` |
-| Port skew | at most 50 ps | tile 47.6 ps, top 26.3 ps at SS | `signoff`, `0617e58` |
+| Tile size | planned 50,000 cells, 1.5 times at sign-off | 50,309 synthesized (46,714 buffers and ties aside, as `signoff` counts), 56,387 placed | `make signoff` at `2964150` |
+| Top's own size | planned 10,000 cells, 1.5 times at sign-off | 4,100 as `signoff` counts (buffers and ties aside), 24,166 placed with port, clock and hold buffers | `make signoff` at `2964150` |
+| Setup and hold, tile, both modes, SS and FF | no negative slack | setup +4.6 ps at SS, hold +5.7 ps at SS and +3.9 ps at FF, SIGNOFF PASS | `signoff` of the tile, `2964150` |
+| Setup and hold, top, both modes, SS and FF | no negative slack | on the tiles' views: setup +8.5 ps at SS, hold +1.8 ps at SS and +1.3 ps at FF, SIGNOFF PASS | `signoff` of the top, `2964150` |
+| Setup and hold, flat across both levels | no negative slack | **func and shift: hold -7.5 ps at SS** (294 paths into the `pcs` ports); func: setup +4.6 ps at SS and +290.6 ps at FF, hold +0.7 ps at FF; shift: setup +421.4 ps at SS and +716.5 ps at FF, hold +0.7 ps at FF | `make flat-timing`, `2964150` |
+| Reset pin to the other domain's queue registers | under one core period | func: 850.2 ps at SS, 407.0 ps at FF (1,000 ps); shift: 807.6 ps at SS, 397.5 ps at FF (10,000 ps) | `make flat-timing`, `2964150` |
+| Port skew | at most 50 ps | tile 47.5 ps, top 26.6 ps at SS | `signoff`, `2964150` |
+| Pin and strap widths, whole die | a width of the layer's table | 0 off the table, both levels | `make check-widths`, `2964150` |
+| Gaps at short edges on M2 and M3, whole die | the design rule manual's spacing by edge length | 0 under the rule, both levels (3,728 in the tile of the earlier flow) | `make check-line-ends`, `2964150` |
 | Static IR drop, tile / top share | 0.4% / 2.0% (3% for both at 1.25 times full load) | tile 0.264%, top 0.954% on VSS (0.892% VDD); sum 1.524% at 1.25 times full load | `signoff` and `make measure-ir`, `0617e58` |
 | Idle power | at most 18% of full load | 11.1% whole design | `make measure-power`, `0617e58` |
 | Partial-load power | at most 30% of full load | 26.5% whole design | `make measure-power`, `0617e58` |
 | Flops behind clock gates | at least 85% | tile 99.7%, top 86.0% | `make measure-gating`, `0617e58` |
 | Schedule memory enables | none idle, at most 2% at full load | 0 idle, 0.066% | `make measure-sched` at `d842718` on the build at `0617e58` |
 | SLVT cells | at most 28% per level | tile 4.01%, top 1.33% | `make measure-slvt`, `0617e58` |
-| Tile utilization | 52% | **53.0%** | `make measure-utilization`, `0617e58` |
+| Tile utilization | 52% | **53.0%** (`make measure-utilization`, `0617e58`); 52.98% by `signoff` at `2964150` | as given |
 | Top channels | at most 12 um | 10.368 um | `make measure-channels`, `0617e58` |
-| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 95% with its own bench (90% by the top's bench alone, which binds at a release), top 93% and 100% | `signoff` at `0617e58` |
-| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 100% with its own bench (99.4% of branches by the top's bench alone), top 100% and 99.3% | `signoff` at `0617e58` |
+| Mutants caught | 85% of 30, 70% of 20 control | tile 100% and 95% with its own bench (90% by the top's bench alone, which binds at a release), top 93% and 100% | `signoff` at `2964150` |
+| Coverage of the RTL by the bench | 90% of lines and branches | tile 100% and 100% with its own bench (99.4% of branches by the top's bench alone), top 100% and 99.3% | `signoff` at `2964150` |
 
 ## Release
 
-The release candidate is the build at `0617e58` described above.
-`signoff run --release` on it gives SIGNOFF PASS fei_tile (28 passed) and
+The last release candidate is the build at `0617e58` (run record *Core
+reset fix of the ring head*), which still has the 0.048 um clock pin and the
+M3 pad gaps described above. The build at `2964150` is not a candidate while
+its flat hold miss stands. `signoff run --release` on `0617e58` gives SIGNOFF PASS fei_tile (28 passed) and
 SIGNOFF PASS fei_top (30 passed). At a release only each level's own bench counts, so the tile's
 control mutants are 18 of 20 there (survivors 103 and 108) and the top's
 ring reset sweep is left out. The design is not released as a whole while
@@ -82,9 +92,9 @@ views are build products of `make views` and are not committed.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, the tile's own bench, the core reset sweep of the ring head, models of the memory and of the synchronizers' flop, reset and scan simulations |
+| `tb/` | top-level testbench, the tile's own bench, the ring head's reset bench (core reset sweep, stray bytes after a ring reset), models of the memory and of the synchronizers' flop, reset and scan simulations |
 | `model/` | reference model and the generator of the directed cases |
-| `tests/` | self-tests of the model, the measurements and the views' arcs, and their cases |
+| `tests/` | self-tests of the model, the measurements, the views' arcs and the line end check, and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `scripts/` | CI, sign-off driver, simulations, flat timing and measurements |
