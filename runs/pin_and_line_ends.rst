@@ -161,8 +161,9 @@ Results
        SS; hold +0.7 ps at FF
      -
 
-``signoff run --only drc --seed 3`` on the top was started after the top's
-sign-off and had not finished when this record landed. The insertion delays
+``signoff run --only drc --seed 3`` on the top, a draw that covers the
+place of the old clock pin, passed (396 windows, 2,432 s on 14 threads, no
+marker beyond the rules that stock blocks break). The insertion delays
 and the measurements were not run on this build; the figures of the
 integration notes and the power analysis are those of the build at
 ``0617e58``.

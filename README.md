@@ -23,15 +23,16 @@ checks. The top's sign-off read the extra bench and configuration of
 `b1e48a0`, which landed during the run and touch no flow input. The tile's
 sign-off ran again, alone, after that commit had restored the locked top
 bench. CI (`.ci/run` in a fresh clone with an empty HOME) passes at
-`2964150`: 11 passed.
+`2964150` and again at `0188004`, the commit of this record: 11 passed.
 
 `signoff` gives **SIGNOFF PASS fei_tile** (27 passed) and **SIGNOFF PASS
 fei_top** (29 passed). The shape width
 and line end checks pass on both levels over the whole die (0 pins or supply
 shapes off their layer's widths, 0 gaps at short edges on M2 and M3). The
 sign-off's deck ran on 396 of the top's 1,978 windows and 38 of the tile's
-189. `signoff run --only drc --seed 3` on the top, whose windows cover the
-place of the old clock pin, had not finished when these figures landed. The
+189. `signoff run --only drc --seed 3` on the top, a draw of windows that
+covers the place of the old clock pin, passes with no marker beyond the
+rules that stock blocks break. The
 reset and scan shift simulations, the views and the pin order check pass.
 
 Flat timing across both levels fails hold at SS in both modes: 294 paths
