@@ -159,7 +159,14 @@ Port budgets
 
 The budgets are those of the current functional and shift constraints.
 Every budget counts from the mean clock arrival at the top's own registers of
-its clock, which is the mean in the table above. Inputs are taken as driven
+its clock, which is the mean in the table above. The constraints name the
+register whose rising arrival lies nearest that mean (``at_mean_arrival`` of
+the sign-off command's SDC library, with the memories and the tiles left
+out), and a hold budget counts from that register's early arrival. Registers
+of the same mean arrival can differ in their early arrival by several
+picoseconds (in the build at ``2964150`` at SS, ``mem_wdata[54]_reg`` and
+the clock pin of memory 2 lie 3 ps apart in mean and 8.9 ps apart early), so
+flat timing names the register in the same way, from the same registers. Inputs are taken as driven
 by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 4 fF, with 5% derates on
 cells and wires (10% on the memory's cells).
 
@@ -448,6 +455,17 @@ gap between max and min arrival and slew at each of the table's loads, with a
 timer takes the first for setup and the second for hold. The gap reaches
 18.8 ps at FF, 25.8 ps at TT and 38.6 ps at SS on the tile, and 26.7, 35.4
 and 50.5 ps on the top. ``notes.txt`` in the views folder says the same.
+
+Each tile pin's worst setup and hold slack in the functional mode, as the
+top's flow and sign-off read it through the tiles' views, is compared with the
+same paths in flat timing at SS and FF (``make boundary-agreement``, after
+``make flat-timing``). It fails where the views read a pin better than flat
+timing by more than the top's repair margin (8 ps for hold, 10 ps for setup),
+where the two name different reference registers, or where a pin is timed in
+one and not the other. Flat timing joins each net across a tile's edge into
+one network of both levels' parasitics first (``scripts/merge_spef.py``):
+OpenSTA, given the top's SPEF and the tile's SPEF by ``-path``, keeps part of
+such a net only.
 
 Pin order
 ---------

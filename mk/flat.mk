@@ -16,6 +16,7 @@ FLAT_TIMEOUT ?= 3600
 FLAT_MODES ?= func shift
 flat-timing:
 	@mkdir -p $(FLAT_BUILD)/logs $(FLAT_BUILD)/reports
+	@rm -f $(FLAT_BUILD)/reports/*.boundary.txt
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	for corner in ss ff; do \
@@ -34,5 +35,44 @@ flat-timing:
 	  fi; \
 	  echo "flat-timing $$mode $$corner: $$(tail -1 $(FLAT_BUILD)/logs/$${mode}_$$corner.time 2>/dev/null)"; \
 	done; \
+	done; \
+	exit $$status
+
+# The top's own timing, through the tiles' views, against flat timing at
+# every tile pin, in the functional mode at SS and FF: the views' session
+# (scripts/boundary_views.tcl) writes the slacks that the top's flow and
+# sign-off read at each pin, flat timing has written the slacks of the same
+# paths through the tiles' cells, and scripts/boundary_agreement.py fails
+# where the views read a pin better than flat timing by more than the top's
+# repair margin, or the two count the budgets from different registers.
+# Runs after flat-timing, whose per-pin files it reads.
+.PHONY: boundary-agreement
+boundary-agreement:
+	@status=0; \
+	for corner in ss ff; do \
+	  flat=$(FLAT_BUILD)/reports/flat_func_$$corner.boundary.txt; \
+	  views=$(FLAT_BUILD)/reports/views_func_$$corner.boundary.txt; \
+	  if [ ! -f $$flat ]; then \
+	    echo "boundary-agreement $$corner: $$flat is missing (make flat-timing writes it)"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  rm -f $$views; \
+	  if env CORNER=$$corner REPORTS_DIR=$(FLAT_BUILD)/reports \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) scripts/boundary_views.tcl \
+	    > $(FLAT_BUILD)/logs/boundary_views_$$corner.log 2>&1; then \
+	    if $(PYTHON_EXE) scripts/boundary_agreement.py $$flat $$views flow/fei_top/eco_margins.tcl \
+	      > $(FLAT_BUILD)/reports/boundary_agreement_$$corner.txt; then \
+	      echo "boundary-agreement $$corner: passed"; \
+	    else \
+	      echo "boundary-agreement $$corner: failed"; \
+	      status=1; \
+	    fi; \
+	    grep '^boundary agreement' $(FLAT_BUILD)/reports/boundary_agreement_$$corner.txt | tail -6; \
+	  else \
+	    grep -v STA-1212 $(FLAT_BUILD)/logs/boundary_views_$$corner.log | tail -10; \
+	    echo "boundary-agreement $$corner: the views' session failed"; \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status

@@ -31,7 +31,7 @@ function_lane() {
 }
 
 flow_lane() {
-    step flow model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_measure.py tests/test_views_arcs.py tests/test_line_ends.py || return 1
+    step flow model /usr/bin/python3 -m pytest -q tests/test_model.py tests/test_measure.py tests/test_views_arcs.py tests/test_line_ends.py tests/test_merge_spef.py tests/test_boundary_agreement.py || return 1
     step flow reset_sim make reset-sim || return 1
     step flow tile_flow make ci-flow NUM_THREADS=4 || return 1
     step flow tile_early signoff run signoff/fei_tile.toml --early build/fei_tile/place.odb \

@@ -49,17 +49,28 @@ if {[catch {link_design -no_black_boxes $design} linked]} {
 }
 
 # parasitics
+# Read as they are, the top's SPEF and the tile's SPEF (with -path) leave
+# part of each net across the tile's edge out, so the nets that cross it are
+# joined first (scripts/merge_spef.py), in a folder of this session's own.
 set tiles {}
 if {$design eq "fei_top"} {
-  read_spef $top_spef
+  set joined_dir $reports/parasitics_${mode}_$corner
+  file mkdir $joined_dir
+  if {[catch {exec python3 scripts/merge_spef.py $top_spef $tile_spef fei_tile \
+                $joined_dir/top.spef $joined_dir/tile.spef 2>@1} message]} {
+    stage_fail "the parasitics across the tile's edge do not join:\n$message"
+  }
+  puts "flat-timing $mode $corner: [lindex [split $message \n] 0]"
+  read_spef $joined_dir/top.spef
   for {set port 0} {$port < 8} {incr port} {
     set tile [get_cells -quiet u_tile$port]
     if {$tile eq "" || [get_property $tile ref_name] ne "fei_tile"} {
       stage_fail "fei_top has no tile instance u_tile$port"
     }
-    read_spef -path u_tile$port $tile_spef
+    read_spef -path u_tile$port $joined_dir/tile.spef
     lappend tiles $tile
   }
+  file delete -force $joined_dir
 } else {
   read_spef $tile_spef
 }

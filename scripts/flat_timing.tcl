@@ -19,29 +19,55 @@ source [file dirname [info script]]/flat_load.tcl
 
 # constraints, with port budgets from the propagated clock arrival at the
 # top's own registers, as the top's sign-off takes them with the tiles as
-# macros; the SDC asks for the reference register by this procedure
+# macros; the SDC asks for the reference register by this procedure.
+# The register is chosen as the sign-off's at_mean_arrival chooses it, with
+# its own latencies procedure: the mean of the top's registers, the memories
+# and the tiles left out, and the register whose rising arrival lies nearest
+# that mean. Registers whose mean arrival is the same can differ in their
+# early arrival, which the hold budget counts from (in the build at 2964150
+# at SS, memory 2's clock pin and mem_wdata[54]_reg lie 3 ps apart in mean
+# and 8.9 ps apart early), so a register chosen otherwise than the
+# sign-off's moves every port's hold slack by that much.
+set ::flat_references {}
 proc top_register_reference {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
+  set name [get_full_name [get_clocks $clock]]
+  set all [::clock_arrival::latencies {fakeram_256x64}]
+  if {![dict exists $all $name]} {
+    stage_fail "flat timing: $name reaches no register"
+  }
   set own {}
-  dict for {pin corners} $pins {
-    if {![regexp {^u_tile[0-7]/} [get_full_name $pin]]} {
-      dict set own $pin [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  set times {}
+  dict for {pin corners} [dict get $all $name] {
+    if {[regexp {^u_tile[0-7]/} [get_full_name $pin]]} continue
+    dict set own $pin 1
+    dict for {scene time} $corners {
+      dict lappend times $scene $time
     }
   }
   if {![dict size $own]} {
-    stage_fail "flat timing: $clock reaches no register of the top's own"
+    stage_fail "flat timing: $name reaches no register of the top's own"
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
-  set best ""
-  dict for {pin time} $own {
-    if {$best eq "" || abs($time - $mean) < $distance} {
-      set best $pin
-      set distance [expr {abs($time - $mean)}]
+  set means [dict map {scene values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  set ranked {}
+  dict for {pin unused} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {scene time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $scene]))}]
     }
+    lappend ranked [list $off [get_full_name $pin] $pin]
   }
+  if {![llength $ranked]} {
+    stage_fail "flat timing: $name reaches every register of the top's own inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
   puts [format "flat-timing: %s reference %s, %.1f ps from the mean of %d own registers" \
-    $clock [get_full_name $best] $distance [dict size $own]]
-  return [list -clock $clock -reference_pin $best]
+    $name $label [sta::time_sta_ui $off] [dict size $own]]
+  dict set ::flat_references $name $label
+  return [list -clock $name -reference_pin $pin]
 }
 set ::clock_tree_built 1
 # In shift the SDC holds scan_en at 1, and OpenSTA then passes no rising edge
@@ -135,6 +161,61 @@ foreach {side check} $checks {
   } elseif {$wns < 0 || $violations} {
     lappend faults [format "%d %s violations, worst %.1f ps" $violations $check $wns]
   }
+}
+
+# each tile pin's worst setup and hold slack in the functional mode, for
+# the comparison with the top's own timing through the tiles' views
+# (scripts/boundary_agreement.py). The paths through a tile input are those
+# into the tile's cells on the input's own net inside the tile; the paths
+# through a tile output are those into every other cell on the output's flat
+# net, which is where they leave the tile (the last tile's forward ring
+# outputs come back into its own return inputs).
+if {[llength $tiles] && $mode eq "func"} {
+  set file [open $reports/flat_func_$corner.boundary.txt w]
+  dict for {clock pin} $::flat_references {
+    puts $file "reference $clock $pin"
+  }
+  foreach pin [get_pins -of_objects $tiles] {
+    set name [get_full_name $pin]
+    if {[$pin port_name] eq "core_clk"} continue
+    set direction [get_property $pin direction]
+    set inner [sta::find_net $name]
+    if {$inner eq "NULL"} {
+      stage_fail "flat timing: the tile has no net $name behind its pin"
+    }
+    set own {}
+    set pins [$inner pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_leaf]} {
+        dict set own [get_full_name $other] 1
+      }
+    }
+    $pins finish
+    set worst {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {![$other is_leaf] || ![$other is_load]} continue
+      if {[dict exists $own [get_full_name $other]] != ($direction eq "input")} continue
+      foreach {check properties} {setup {slack_max_rise slack_max_fall} hold {slack_min_rise slack_min_fall}} {
+        foreach property $properties {
+          set value [get_property $other $property]
+          if {[string is double -strict $value] && abs($value) < 1e6 &&
+              (![dict exists $worst $check] || $value < [dict get $worst $check])} {
+            dict set worst $check $value
+          }
+        }
+      }
+    }
+    $connected finish
+    set fields [list $name $direction]
+    foreach check {setup hold} {
+      lappend fields [expr {[dict exists $worst $check] ? [format %.2f [dict get $worst $check]] : "none"}]
+    }
+    puts $file [join $fields " "]
+  }
+  close $file
 }
 
 # reset paths into the other domain, with preset and clear arcs, after the

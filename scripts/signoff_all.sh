@@ -50,6 +50,7 @@ step top_signoff signoff run signoff/fei_top.toml -j "$threads" "${record[@]}" -
 sides=($!)
 (
     step flat_timing make flat-timing NUM_THREADS="$side_jobs"
+    step boundary_agreement make boundary-agreement NUM_THREADS="$side_jobs"
     step insertion make insertion NUM_THREADS="$side_jobs"
 ) &
 sides+=($!)

@@ -1,0 +1,1 @@
+set eco_setup_margin 10
