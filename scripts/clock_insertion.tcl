@@ -34,11 +34,14 @@ proc summary {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [llength $values]]
 }
 
-# registers of each clock, the top's own apart from the tiles'
+# registers of each clock, the top's own apart from the tiles'; the
+# memories' clock pins are a group of their own below, and are no registers
+# of the top's in the mean that the port budgets count from
 set groups {}
 foreach clock {core_clk ring_clk} {
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
     set name [get_full_name $pin]
+    if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
     if {[regexp {^u_tile([0-7])/} $name]} {
       dict lappend groups tile_registers [arrival $pin]
     } else {
