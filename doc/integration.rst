@@ -9,11 +9,10 @@ north edge. The host's register ring, the resets and the test ports enter at
 the west end. This chapter gives what the chip needs to place, clock, supply
 and connect the block.
 
-The figures come from the build at commit ``0617e58`` (run record *Core
-reset fix of the ring head*), one ``make signoff`` with an empty build
-folder. Its tile is that of the clean build at ``f22bae5``, with the same
-reports. Outline, pins, supply and scan chains are those of the release
-build.
+The figures come from the layout built at commit ``2964150`` (run record
+*Clock pin width and gaps at short edges*), checked again by one ``make
+signoff`` at ``d31753e`` (run record *Flat timing at the tiles' edges*).
+Outline, pins, supply and scan chains are those of the release build.
 
 Outline and placement
 ---------------------
@@ -111,13 +110,14 @@ Clocks
      - the ring side of the head only
 
 The insertion delays below were written by ``make insertion``
-(``scripts/clock_insertion.tcl``) in the build at ``0617e58`` (run record
-*Core reset fix of the ring head*): both levels linked
-flat with their extracted parasitics, one corner a session, under the
-functional constraints (``BUFx4_ASAP7_75t_R`` driving each clock port). Each
-figure is the rising clock edge at a pin, midway between its early and late
-arrival under the 5% derates; a tile's clock pin is read at the first cell on
-its clock net inside the tile.
+(``scripts/clock_insertion.tcl`` of ``b4674d1``) on the layout of ``2964150``
+(run record *Flat timing at the tiles' edges*): both levels linked flat with
+their extracted parasitics, the nets across the tiles' edges joined, one
+corner a session, under the functional constraints (``BUFx4_ASAP7_75t_R``
+driving each clock port). Each figure is the rising clock edge at a pin,
+midway between its early and late arrival under the 5% derates; a tile's
+clock pin is read at the first cell on its clock net inside the tile. The
+top's registers leave the memories out, which have a row of their own.
 
 .. list-table:: Insertion delay from the clock port (ps)
    :header-rows: 1
@@ -126,30 +126,30 @@ its clock net inside the tile.
      - SS
      - TT
      - FF
-   * - ``core_clk`` to the top's 617 registers
-     - 922.0 to 1067.0, mean 951.4
-     - 677.1 to 796.2, mean 700.0
-     - 535.4 to 639.8, mean 554.7
+   * - ``core_clk`` to the top's 609 registers
+     - 908.5 to 1056.9, mean 937.8
+     - 667.4 to 788.7, mean 690.5
+     - 527.7 to 634.2, mean 547.7
    * - ``core_clk`` to the eight tile clock pins
-     - 262.8 to 289.6
+     - 262.8 to 289.7
      - 203.2 to 227.7
      - 169.8 to 192.3
    * - tile clock pin to the tiles' 77,072 registers
-     - 465.3 to 599.8, mean 528.7
-     - 342.7 to 441.6, mean 388.3
-     - 271.3 to 352.7, mean 309.0
+     - 466.0 to 597.9, mean 527.6
+     - 343.2 to 440.1, mean 387.5
+     - 271.6 to 351.4, mean 308.5
    * - ``core_clk`` to the tiles' registers
-     - 728.1 to 889.4, mean 803.8
-     - 545.9 to 669.2, mean 602.7
-     - 441.1 to 544.9, mean 489.0
+     - 728.8 to 887.6, mean 802.7
+     - 546.4 to 667.7, mean 602.0
+     - 441.4 to 543.7, mean 488.5
    * - ``core_clk`` to the eight memory clock pins
-     - 952.1 to 1049.6
-     - 704.8 to 782.5
-     - 561.0 to 627.7
+     - 939.2 to 1037.1
+     - 697.7 to 772.6
+     - 555.9 to 619.8
    * - ``ring_clk`` to the head's 326 registers
-     - 187.2 to 203.5, mean 197.2
-     - 135.0 to 147.5, mean 143.2
-     - 106.2 to 116.9, mean 113.6
+     - 187.8 to 205.0, mean 197.8
+     - 135.4 to 148.5, mean 143.6
+     - 106.5 to 117.6, mean 113.9
 
 The Liberty views are written with propagated clocks, so their arcs count from
 the clock ports and already hold these delays.
@@ -312,8 +312,8 @@ hold 400 flops or fewer.
 The lengths are those of the flows' stitch reports (``scan_chains.txt`` of
 each level), the same in both builds. The block has 208 ``scan_in`` and 208
 ``scan_out`` bits. ``make scan-sim`` shifted through all 208 chains of the
-final netlists of the build at ``0617e58`` (836 shift cycles, 95,930 bits compared, 0
-mismatching).
+final netlists of the layout of ``2964150`` at ``d31753e`` (836 shift cycles,
+95,930 bits compared, 0 mismatching).
 
 Supply
 ------
@@ -465,7 +465,10 @@ where the two name different reference registers, or where a pin is timed in
 one and not the other. Flat timing joins each net across a tile's edge into
 one network of both levels' parasitics first (``scripts/merge_spef.py``):
 OpenSTA, given the top's SPEF and the tile's SPEF by ``-path``, keeps part of
-such a net only.
+such a net only. On the layout of ``2964150`` at ``d31753e`` (run record
+*Flat timing at the tiles' edges*) the views read no pin better than flat
+timing by more than 1.3 ps for hold and 5.9 ps for setup at SS (0.3 and
+3.2 ps at FF).
 
 Pin order
 ---------
@@ -490,26 +493,27 @@ pass the neighbouring arrays.
 
 ``make pin-order`` writes the files again from the top's final database into
 ``$(BUILD)/handoff/pins``, and ``make pin-order-check`` fails on any
-difference from ``handoff/pins``. In the build at ``0617e58`` the written
+difference from ``handoff/pins``. On the layout of ``2964150`` at ``d31753e`` the written
 files match the committed ones.
 
 Open items
 ----------
 
-In the build at ``2964150`` (run record *Clock pin width and gaps at short
-edges*), ``signoff`` gives SIGNOFF PASS at both levels, and the whole-die
-shape width and line end checks pass at both levels. Two items are open,
-with their figures in the project's list of open sign-off items:
+The layout built at ``2964150`` (run record *Clock pin width and gaps at
+short edges*) was checked again at ``d31753e`` (run record *Flat timing at the
+tiles' edges*): ``signoff`` gives SIGNOFF PASS at both levels, and with
+``--release`` too; flat timing passes setup and hold at SS and FF in both
+modes; the top's timing through the tiles' views agrees with flat timing at
+every tile pin; and the whole-die shape width and line end checks pass at
+both levels. One item is open, with its figures in the project's list of open
+sign-off items:
 
-* Flat timing fails hold at SS in both modes on 294 paths from the tiles'
-  registers to the top's ``pcs`` output ports, by up to 7.5 ps, which the
-  top's sign-off on the tiles' views passes.
 * The tile's utilization is 53.0% against its target of 52% (run record
   *Tile utilization: three attempts*).
 
 The other figures of these notes (clock insertion, scan shift, supply drop)
-come from the build at ``0617e58``, whose tile and top came from the same
-synthesized netlists.
+come from the same layout, measured at ``d31753e`` (the clock insertion with
+the script of ``b4674d1``).
 
 Beyond those, the hand-off itself has these gaps:
 
@@ -517,5 +521,5 @@ Beyond those, the hand-off itself has these gaps:
 * The memory's timing and power rest on its typical-only abstract model, so
   the top's SS and FF models and its IR figures are estimates.
 * The shift mode has no Liberty view, and no capture mode is constrained.
-* The top's worst hold is +1.3 ps at FF in its own sign-off in the build at
-  ``2964150``.
+* The top's worst hold is +1.3 ps at FF in its own sign-off, and flat
+  timing's +1.4 ps at FF, on the layout of ``2964150``.

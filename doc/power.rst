@@ -15,6 +15,12 @@ gave 332.2 mW for the top at TT in its sign-off, idle power 11.1% and partial
 power 26.4% of full load, and an IR sum of 1.873% at 1.25 times full load.
 The tables below were not written again from it.
 
+The layout built at ``2964150`` and measured at ``d31753e`` (run record *Flat
+timing at the tiles' edges*) gave 331.65 mW for the top at TT in its sign-off,
+idle power 11.1% and partial power 26.4% of full load, and an IR sum of
+1.523% at 1.25 times full load (tile 0.264%, top 0.954%). The tables below
+were not written again from it either.
+
 The figures below come from the release build, one ``make signoff`` from a
 clean checkout of commit ``9a2b601`` (run record *Release build at
 9a2b601*): its ``make measure-power``, ``make measure-power-split``, ``make

@@ -498,3 +498,33 @@ given once the design is routed.
      - 0
      -
      - Clock pin width and gaps at short edges
+   * - check-d31753e
+     - fei_tile
+     - layout of build-2964150, sign-off PASS, release PASS
+     - +4.6
+     - 0.0
+     - +3.9
+     - 0
+     - 0
+     - 8,892
+     - Flat timing at the tiles' edges
+   * - check-d31753e
+     - fei_top
+     - layout of build-2964150, sign-off PASS, release PASS
+     - +8.5
+     - 0.0
+     - +1.3
+     - 0
+     - 0
+     - 2,519
+     - Flat timing at the tiles' edges
+   * - check-d31753e
+     - both, flat
+     - layout of build-2964150, ``make flat-timing`` passes with the nets across the tiles' edges joined and the sign-off's reference register; ``make boundary-agreement`` passes
+     - +4.6
+     - 0.0
+     - +1.4
+     - 0
+     - 0
+     -
+     - Flat timing at the tiles' edges
